@@ -88,4 +88,13 @@ export MAX_ROUTING_LAYER = M7
 # The detailed router's iterations are bounded, so that a first pass over
 # the overflow that global routing left ends with its violations counted.
 export DETAILED_ROUTE_END_ITERATION ?= 20
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/macro_pin_tracks.tcl
+# the ECO stage on the routed database (flow/eco_route.tcl), before the fill
+# cells: setup, then hold on the extracted wires
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco_route.tcl
+export ECO_SETUP_ITERATIONS ?= 300
+export ECO_HOLD_ITERATIONS ?= 1000
+# the flow clears its own margins before the route stage, so the ECO has its own
+export ECO_TNS_PERCENT = $(TNS_END_PERCENT)
+export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_post.tcl

@@ -28,6 +28,8 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 CTS_HOOKS := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tcl flow/scan_enable.sdc \
 	flow/scan_restitch.tcl flow/scan_common.tcl
 ROUTE_HOOKS := flow/global_route.tcl flow/notch_blockage.tcl
+DETAIL_ROUTE_HOOKS := flow/macro_pin_tracks.tcl
+ECO_HOOKS := flow/eco_route.tcl flow/eco_common.tcl
 FINAL_HOOKS := flow/final_report_post.tcl
 
 define rerun_after_hooks
@@ -61,17 +63,22 @@ cts: place
 # flow's detailed routing; the global route's remaining overflow is allowed
 # through and shows in the detailed router's count
 GRT_ITERATIONS ?= 10
+# Routing runs with more threads than the other stages; each count is fixed,
+# since a run repeats exactly only at the same count.
+ROUTE_CORES ?= 14
 
 route: cts
 	$(call rerun_after_hooks,$(FLOW_RESULTS)/5_1_grt.odb,$(ROUTE_HOOKS))
 	@if [ ! -e $(FLOW_RESULTS)/5_1_grt.odb ] || [ $(FLOW_RESULTS)/4_cts.odb -nt $(FLOW_RESULTS)/5_1_grt.odb ]; then \
 		mkdir -p $(FLOW_LOGS) $(FLOW_WORK)/reports/asap7/emmet_fcc/$(REVISION) && \
 		RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_WORK)/reports/asap7/emmet_fcc/$(REVISION) \
-		THREADS=$(FLOW_CORES) ITERATIONS=$(GRT_ITERATIONS) \
+		THREADS=$(ROUTE_CORES) ITERATIONS=$(GRT_ITERATIONS) \
 		openroad -exit -no_init flow/global_route.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1 || \
 		{ tail -20 $(FLOW_LOGS)/5_1_grt.log; exit 1; }; \
 	fi
-	$(ORFS) route
+	$(call rerun_after_hooks,$(FLOW_RESULTS)/5_2_route.odb,$(DETAIL_ROUTE_HOOKS))
+	$(call rerun_after_hooks,$(FLOW_RESULTS)/5_3_fillcell.odb,$(ECO_HOOKS))
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 final: route
 	$(call rerun_after_hooks,$(FLOW_LOGS)/6_report.log,$(FINAL_HOOKS))
@@ -87,6 +94,7 @@ flow-clean:
 FLOORPLAN_CASES := \
 	"--def tests/cases/floorplan_bad_macros_pins.def|notch keep-out" \
 	"--def tests/cases/floorplan_bad_macros_pins.def|orientation" \
+	"--def tests/cases/floorplan_bad_macros_pins.def|pin track" \
 	"--def tests/cases/floorplan_bad_macros_pins.def|north pin clearance" \
 	"--def tests/cases/floorplan_bad_macros_pins.def|pin side" \
 	"--config tests/cases/floorplan_settings_top_layer.mk $(PLACED_ODB)|routing layers"
