@@ -70,18 +70,16 @@ it between 32% and 55%.
 Macros
 ======
 
-Macros are placed with pins west (R0) or east (MY), y on the 0.27 um row
-grid, and fixed. Each x is the first at or east of the 0.054 um site grid
-that puts the centre of the macro's pin column on an M5 track (0.012 um +
-n x 0.048 um), and the floorplan check fails a macro whose column is off
-the tracks (rule ``pin track``). Every fakeram pin is a 24 nm M4 square
-inside the view's M1 to M4 obstruction, reached only by a via from M5. The
-alignment was the first cure tried for the detailed router's stops at
-macro pins (DRT-0255) and did not cure them; the cure is one more M5 track
-line at each half-track position within 0.3 um of every pin column, added
-before detailed routing (``flow/macro_pin_tracks.tcl``,
-``runs/route_3.rst``). The alignment stays because the pass of route_3 was
-placed with it. Instance names are
+Macros are placed with pins west (R0) or east (MY), x on the 0.054 um site
+grid and y on the 0.27 um row grid, and fixed. Every fakeram pin is a
+24 nm M4 square inside the view's M1 to M4 obstruction, reached only by a
+via from M5, which the detailed router's pin access puts at or beside the
+pin, often at an M5 half-track. Before detailed routing the flow adds one
+M5 track line at each half-track position within 0.3 um of every pin
+column (``flow/macro_pin_tracks.tcl``), so that each such via has a way on
+along M5; without them the router stopped at such pins (DRT-0255,
+``runs/route_3.rst``). Pin columns put on the M5 tracks instead did not
+cure it. Instance names are
 matched to the roles below, and the way and half come from the instance
 names.
 

@@ -8,8 +8,11 @@
 # M5 line; where no M6 line was free at the pin's y either, the via led
 # nowhere and the first iteration stopped with DRT-0255 (runs route_1 to
 # route_3: 29 to 67 pins of three to seven macros). With one more M5 line at
-# each such x, each of those vias has a way out along M5, and the same
-# global route passed the first iteration with no DRT-0255.
+# each such x, each of those vias has a way out along M5 (run route_3).
+# Macros stay on the site grid: with every pin column on an M5 track, the
+# macros of a kind shared one set of access points, some of them 0.2 um
+# inside the macro off the pin, and a net ended there unconnected
+# (DRT-0206).
 set block [ord::get_db_block]
 set layer [[$block getTech] findLayer M5]
 set grid [$block findTrackGrid $layer]

@@ -37,63 +37,12 @@ proc macros_expect { name insts count } {
   }
 }
 
-# Centre in x of the macro's pin column, in database units from the
-# instance's west edge once turned: every fakeram pin is a square on one
-# vertical edge of the view.
-proc macros_pin_column { inst orientation } {
-  set master [$inst getMaster]
-  set xmin {}
-  set xmax {}
-  foreach mterm [$master getMTerms] {
-    if { [$mterm getSigType] != "SIGNAL" } {
-      continue
-    }
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend xmin [$box xMin]
-        lappend xmax [$box xMax]
-      }
-    }
-  }
-  set xmin [tcl::mathfunc::min {*}$xmin]
-  set xmax [tcl::mathfunc::max {*}$xmax]
-  if { $xmax - $xmin > 100 } {
-    utl::error FLW 13 "[$master getName] has signal pins on more than one vertical edge"
-  }
-  set centre [expr { ($xmin + $xmax) / 2 }]
-  if { $orientation == "MY" } {
-    return [expr { [$master getWidth] - $centre }]
-  }
-  return $centre
-}
-
-# The detailed router reaches a fakeram pin only by a via from M5 at the
-# pin. Putting each pin column's centre on an M5 track was the first cure
-# tried for the router's DRT-0255 stops at pins whose column lay 6 to 12 nm
-# from a track (runs route_1 and route_2); it did not cure them (run
-# route_3: pins of seven macros stopped it in place of three), and the cure
-# is the M5 lines beside the pin columns (flow/macro_pin_tracks.tcl). The
-# placement of route_3 was made with it, so it stays. This gives the least
-# x, at or east of x, that puts the pin column's centre on an M5 track.
-proc macros_on_pin_track { inst x orientation } {
-  set block [ord::get_db_block]
-  set grid [$block findTrackGrid [[$block getTech] findLayer M5]]
-  set xs [$grid getGridX]
-  set offset [lindex $xs 0]
-  set pitch [expr { [lindex $xs 1] - $offset }]
-  set pin [expr { [outline_dbu $x] + [macros_pin_column $inst $orientation] }]
-  set shift [expr { ($offset - $pin) % $pitch }]
-  return [outline_microns [expr { [outline_dbu $x] + $shift }]]
-}
-
-# x up to the site grid and on to the pin track, y down to the row grid of
-# the core
+# x up to the site grid, y down to the row grid of the core
 proc macros_place { inst x y orientation } {
   lassign [outline_core] core_xmin core_ymin
   set site [outline_site_width]
   set row [outline_row_height]
   set x [expr { $core_xmin + ceil(($x - $core_xmin) / $site - 1e-6) * $site }]
-  set x [macros_on_pin_track $inst $x $orientation]
   set y [expr { $core_ymin + floor(($y - $core_ymin) / $row + 1e-6) * $row }]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM

@@ -111,41 +111,6 @@ def check_utilization(block, settings, box, corner, report):
         report.note("utilization", text)
 
 
-def m5_tracks(block):
-    """Offset and pitch of the vertical M5 tracks, or None."""
-    layer = block.getTech().findLayer("M5")
-    grid = block.findTrackGrid(layer) if layer else None
-    xs = grid.getGridX() if grid else []
-    if len(xs) < 2:
-        return None
-    return xs[0], xs[1] - xs[0]
-
-
-def pin_column(inst):
-    """x of the centre of a macro's pin column in the die, or None.
-
-    The floorplan puts every pin column on an M5 track (flow/macros.tcl);
-    this holds it there."""
-    master = inst.getMaster()
-    lows, highs = [], []
-    for mterm in master.getMTerms():
-        if mterm.getSigType() != "SIGNAL":
-            continue
-        for mpin in mterm.getMPins():
-            for geometry in mpin.getGeometry():
-                lows.append(geometry.xMin())
-                highs.append(geometry.xMax())
-    if not lows or max(highs) - min(lows) > 100:
-        return None
-    centre = (min(lows) + max(highs)) // 2
-    x = inst.getBBox().xMin()
-    if inst.getOrient() == "MY":
-        return x + master.getWidth() - centre
-    if inst.getOrient() == "R0":
-        return x + centre
-    return None
-
-
 def check_macros(block, settings, box, corner, report):
     dbu = block.getDbUnitsPerMicron()
     grid = block.getTech().getManufacturingGrid()
@@ -153,7 +118,6 @@ def check_macros(block, settings, box, corner, report):
     core = block.getCoreArea()
     cx, cy = corner
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-    tracks = m5_tracks(block)
     if len(macros) != 16:
         report.fail("macros", f"{len(macros)} macros, expected 16")
     boxes = []
@@ -181,19 +145,6 @@ def check_macros(block, settings, box, corner, report):
             report.fail("notch keep-out", f"{name} reaches {gap:.2f} um from the notch edge, "
                         f"inside the {strip / dbu:g} um strip")
             faults += 1
-        column = pin_column(inst)
-        if inst.getOrient() not in ("R0", "MY"):
-            pass  # failed as orientation above
-        elif column is None:
-            report.fail("pin track", f"{name} has no signal pins on one vertical edge")
-            faults += 1
-        elif tracks is None:
-            report.fail("pin track", "the layout has no M5 track grid")
-            faults += 1
-        elif (column - tracks[0]) % tracks[1]:
-            report.fail("pin track", f"{name} has its pin column at x {column / dbu:.3f} um, "
-                        f"off the M5 tracks ({tracks[0] / dbu:g} + n * {tracks[1] / dbu:g} um)")
-            faults += 1
         for other, other_edges in boxes:
             if (edges[0] < other_edges[2] and edges[2] > other_edges[0]
                     and edges[1] < other_edges[3] and edges[3] > other_edges[1]):
@@ -201,7 +152,7 @@ def check_macros(block, settings, box, corner, report):
                 faults += 1
         boxes.append((name, edges))
     if not faults:
-        report.note("macros", f"{len(macros)} macros R0 or MY, on grid, pins on M5 tracks, clear of the "
+        report.note("macros", f"{len(macros)} macros R0 or MY, on grid, clear of the "
                     f"{strip / dbu:g} um strip")
 
 
