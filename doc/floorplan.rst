@@ -70,16 +70,15 @@ it between 32% and 55%.
 Macros
 ======
 
-Macros are placed with pins west (R0) or east (MY), x on the 0.054 um site
-grid and y on the 0.27 um row grid, and fixed. Every fakeram pin is a
-24 nm M4 square inside the view's M1 to M4 obstruction, reached only by a
-via from M5, which the detailed router's pin access puts at or beside the
-pin, often at an M5 half-track. Before detailed routing the flow adds one
-M5 track line at each half-track position within 0.3 um of every pin
-column (``flow/macro_pin_tracks.tcl``), so that each such via has a way on
-along M5; without them the router stopped at such pins (DRT-0255,
-``runs/route_3.rst``). Pin columns put on the M5 tracks instead did not
-cure it. Instance names are
+Macros are placed with pins west (R0) or east (MY), y on the 0.27 um row
+grid, and fixed. Every fakeram pin is a 24 nm M4 square inside the view's
+M1 to M4 obstruction, reached only by a via from M5, which the detailed
+router's pin access puts in the strip one M5 width (24 nm) wide beside the
+pin, inside the macro: on an M5 track if one passes there, else on a
+half-track, where the router's grid has no M5 line and the via can lead
+nowhere (DRT-0255). Each x is therefore the first at or east of the
+0.054 um site grid that puts an M5 track (0.012 um + n x 0.048 um) through
+the middle of that strip (``runs/route_3.rst``). Instance names are
 matched to the roles below, and the way and half come from the instance
 names.
 

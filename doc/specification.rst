@@ -653,3 +653,13 @@ engine and invalidate unit (see :doc:`models`). Sign-off runs
 the testbench on the RTL and on the netlists, measures coverage and draws
 mutants.
 
+
+RTL freeze
+==========
+
+The RTL is frozen at commit f7c2e78 (the last change: the miss table
+registers its no-match beside the match, so that the clock-gate enables of
+the entries take no 48-bit reduction). The bench, coverage, the mutants
+and the four-state check pass on it. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit.

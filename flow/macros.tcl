@@ -37,12 +37,54 @@ proc macros_expect { name insts count } {
   }
 }
 
-# x up to the site grid, y down to the row grid of the core
+# Every fakeram pin is a 24 nm M4 square on one vertical edge of the view,
+# inside its M1 to M4 obstruction, and the detailed router reaches it only
+# by a via from M5. Its pin access puts that via in the strip one M5 width
+# wide beside the pin, inside the macro, on an M5 track or, where none
+# passes there, on a half-track, where the router's grid has no M5 line:
+# such vias stopped it (DRT-0255, runs route_1 to route_3). This gives the
+# least x, at or east of x, that puts an M5 track through the middle of
+# that strip.
+proc macros_on_access_track { inst x orientation } {
+  set block [ord::get_db_block]
+  set layer [[$block getTech] findLayer M5]
+  set xs [[$block findTrackGrid $layer] getGridX]
+  set offset [lindex $xs 0]
+  set pitch [expr { [lindex $xs 1] - $offset }]
+  set master [$inst getMaster]
+  set inner {}
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend inner [$box xMax]
+      }
+    }
+  }
+  set inner [tcl::mathfunc::max {*}$inner]
+  if { $inner > 100 } {
+    utl::error FLW 13 "[$master getName] has signal pins away from its west edge"
+  }
+  set half [expr { [$layer getMinWidth] / 2 }]
+  set dbu [outline_dbu $x]
+  if { $orientation == "MY" } {
+    set centre [expr { $dbu + [$master getWidth] - $inner - $half }]
+  } else {
+    set centre [expr { $dbu + $inner + $half }]
+  }
+  return [outline_microns [expr { $dbu + (($offset - $centre) % $pitch) }]]
+}
+
+# x up to the site grid and on to the access track, y down to the row grid
+# of the core
 proc macros_place { inst x y orientation } {
   lassign [outline_core] core_xmin core_ymin
   set site [outline_site_width]
   set row [outline_row_height]
   set x [expr { $core_xmin + ceil(($x - $core_xmin) / $site - 1e-6) * $site }]
+  set x [macros_on_access_track $inst $x $orientation]
   set y [expr { $core_ymin + floor(($y - $core_ymin) / $row + 1e-6) * $row }]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM

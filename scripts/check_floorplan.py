@@ -111,6 +111,41 @@ def check_utilization(block, settings, box, corner, report):
         report.note("utilization", text)
 
 
+def m5_tracks(block):
+    """Offset and pitch of the vertical M5 tracks, or None."""
+    layer = block.getTech().findLayer("M5")
+    grid = block.findTrackGrid(layer) if layer else None
+    xs = grid.getGridX() if grid else []
+    if len(xs) < 2:
+        return None
+    return xs[0], xs[1] - xs[0]
+
+
+def access_strip_centre(inst):
+    """x of the middle of the strip, one M5 width wide, beside a macro's pin
+    column on the macro's side, where the detailed router puts its access
+    vias; None if the signal pins are not all on one vertical edge.
+
+    The flow puts an M5 track there (flow/macros.tcl): an access via on a
+    half-track led nowhere and stopped the router (DRT-0255)."""
+    master = inst.getMaster()
+    lows, highs = [], []
+    for mterm in master.getMTerms():
+        if mterm.getSigType() != "SIGNAL":
+            continue
+        for mpin in mterm.getMPins():
+            for geometry in mpin.getGeometry():
+                lows.append(geometry.xMin())
+                highs.append(geometry.xMax())
+    if not lows or max(highs) > 100:
+        return None
+    half = master.getDb().getTech().findLayer("M5").getMinWidth() // 2
+    x = inst.getBBox().xMin()
+    if inst.getOrient() == "MY":
+        return x + master.getWidth() - max(highs) - half
+    return x + max(highs) + half
+
+
 def check_macros(block, settings, box, corner, report):
     dbu = block.getDbUnitsPerMicron()
     grid = block.getTech().getManufacturingGrid()
@@ -118,6 +153,7 @@ def check_macros(block, settings, box, corner, report):
     core = block.getCoreArea()
     cx, cy = corner
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    tracks = m5_tracks(block)
     if len(macros) != 16:
         report.fail("macros", f"{len(macros)} macros, expected 16")
     boxes = []
@@ -145,6 +181,20 @@ def check_macros(block, settings, box, corner, report):
             report.fail("notch keep-out", f"{name} reaches {gap:.2f} um from the notch edge, "
                         f"inside the {strip / dbu:g} um strip")
             faults += 1
+        centre = access_strip_centre(inst)
+        if inst.getOrient() not in ("R0", "MY"):
+            pass  # failed as orientation above
+        elif centre is None:
+            report.fail("access track", f"{name} has no signal pins on one vertical edge")
+            faults += 1
+        elif tracks is None:
+            report.fail("access track", "the layout has no M5 track grid")
+            faults += 1
+        elif (centre - tracks[0]) % tracks[1]:
+            report.fail("access track", f"{name} has the middle of its pin access strip at "
+                        f"x {centre / dbu:.3f} um, off the M5 tracks "
+                        f"({tracks[0] / dbu:g} + n * {tracks[1] / dbu:g} um)")
+            faults += 1
         for other, other_edges in boxes:
             if (edges[0] < other_edges[2] and edges[2] > other_edges[0]
                     and edges[1] < other_edges[3] and edges[3] > other_edges[1]):
@@ -152,7 +202,7 @@ def check_macros(block, settings, box, corner, report):
                 faults += 1
         boxes.append((name, edges))
     if not faults:
-        report.note("macros", f"{len(macros)} macros R0 or MY, on grid, clear of the "
+        report.note("macros", f"{len(macros)} macros R0 or MY, on grid, access strips on M5 tracks, clear of the "
                     f"{strip / dbu:g} um strip")
 
 
