@@ -166,3 +166,41 @@ did not reach.
      - `-`
      - `-`
      - 57,655
+   * - :doc:`route_3`
+     - route_2's global route, detailed route with the 192 M5 lines
+       (attempt F); stopped after the first iteration (DRT-0206)
+     - `-`
+     - `-`
+     - `-`
+     - 989
+     - 38,957 (first iteration)
+     - `-`
+     - 57,655
+   * - :doc:`route_3`
+     - detailed placement, commit 3b5eab3 (access strips on M5 tracks)
+     - -41.3
+     - -0.38
+     - `-`
+     - `-`
+     - `-`
+     - 6,341
+     - 49,103
+   * - :doc:`route_3`
+     - clock tree, setup and hold repair, commit 3b5eab3
+     - -35.5
+     - `-`
+     - -28.4
+     - `-`
+     - `-`
+     - 7,131
+     - 54,992
+   * - :doc:`route_3`
+     - global and detailed route, commit 3b5eab3; stopped after the first
+       iteration (DRT-0206, one net)
+     - `-`
+     - `-`
+     - `-`
+     - 702
+     - 33,518 (first iteration)
+     - `-`
+     - 54,992
