@@ -88,8 +88,6 @@ export MAX_ROUTING_LAYER = M7
 # The detailed router's iterations are bounded, so that a first pass over
 # the overflow that global routing left ends with its violations counted.
 export DETAILED_ROUTE_END_ITERATION ?= 20
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/macro_access_strips.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/macro_access_strips_remove.tcl
 # the ECO stage on the routed database (flow/eco_route.tcl), before the fill
 # cells: setup, then hold on the extracted wires
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco_route.tcl

@@ -28,7 +28,6 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 CTS_HOOKS := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tcl flow/scan_enable.sdc \
 	flow/scan_restitch.tcl flow/scan_common.tcl
 ROUTE_HOOKS := flow/global_route.tcl flow/notch_blockage.tcl
-DETAIL_ROUTE_HOOKS := flow/macro_access_strips.tcl flow/macro_access_strips_remove.tcl
 ECO_HOOKS := flow/eco_route.tcl flow/eco_common.tcl
 FINAL_HOOKS := flow/final_report_post.tcl
 
@@ -76,7 +75,6 @@ route: cts
 		openroad -exit -no_init flow/global_route.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1 || \
 		{ tail -20 $(FLOW_LOGS)/5_1_grt.log; exit 1; }; \
 	fi
-	$(call rerun_after_hooks,$(FLOW_RESULTS)/5_2_route.odb,$(DETAIL_ROUTE_HOOKS))
 	$(call rerun_after_hooks,$(FLOW_RESULTS)/5_3_fillcell.odb,$(ECO_HOOKS))
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 

@@ -204,3 +204,13 @@ did not reach.
      - 33,518 (first iteration)
      - `-`
      - 54,992
+   * - :doc:`route_3`
+     - as the last, with M5 strips outside the pin edges (attempt H);
+       stopped after the first iteration (DRT-0206, two nets)
+     - `-`
+     - `-`
+     - `-`
+     - 702
+     - 51,984 (first iteration)
+     - `-`
+     - 54,992

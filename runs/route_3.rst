@@ -162,8 +162,25 @@ The wire ends in a via down to M4 at x 59.340, 12 nm east of the pin
 the pin is missing, so it counts the pin as not reached. The same pin
 failed so in attempts F and G.
 
-Next attempt (commit of this record): an M5 obstruction 30 nm wide along
-the outside of every macro's pin edge during detailed routing
-(``flow/macro_access_strips.tcl``), so that the pin access can use only
-the strip inside the macro, where the floorplan puts an M5 track; the
-obstructions are removed after the route.
+Attempt H, on the same global route (commit 4be2696): an M5 obstruction
+30 nm wide along the outside of every macro's pin edge during detailed
+routing, so that the pin access would keep only the strip inside the
+macro. It counted 898 valid macro access points in place of 3,184, ran the
+first iteration to its end (about 30 minutes, 51,984 violations) and
+stopped the same way on two nets: tag 0's clock again, ending in a via at
+x 59.340 inside the obstruction, and bank 3's ``read_data[10]``, ending in
+a via at x 134.700, 12 nm west of its pin. The obstruction keeps no access
+point out of that strip, and it was taken out of the flow again.
+
+What is left
+============
+
+The access vias in the strip outside a macro need the router's short M4
+link to the pin, and for a few pins (one to three in each run) it does not
+draw it. Both strips beside a pin hold an M5 track or both a half-track,
+so the macro placement cannot leave only the inner one usable. Not tried
+yet: the link drawn by the flow itself, as a piece of each such net's
+wiring from the strip inside the macro to the pin before detailed routing;
+and a detailed route on the pin access of a run of its own whose access
+points in the outer strip are removed from the database before
+``detailed_route -no_pin_access``.
