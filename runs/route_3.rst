@@ -5,9 +5,12 @@ Run route_3: the detailed router and the fakeram pins
 The stops of the detailed router at macro pins (DRT-0255) in
 :doc:`route_1` and :doc:`route_2` are traced to the access vias that its
 pin access puts beside each fakeram pin, and the floorplan now places the
-macros so that those vias stand on M5 tracks (commit 3b5eab3). The flow was
-first rebuilt this session from synthesis to global route with the
-committed files of route_2 (RTL f7c2e78) and gave the same databases: tree
+macros so that those vias stand on M5 tracks (commit 3b5eab3). The first
+iteration of detailed routing then runs to its end, and the router's
+connectivity check after it stops the step on one to three nets
+(DRT-0206), which is left open. The flow was first rebuilt from synthesis
+to global route with the committed files of route_2 (RTL f7c2e78) and gave
+the same databases: tree
 setup -11.56 ps and hold -72.47 ps as in :doc:`cts_3`, and the same global
 route (989 of overflow, 876,756 um); the experiments below use that global
 route. Every timing figure rests on the typical-only SRAM views and is an
