@@ -49,6 +49,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+# The global router's cell (GCELLGRID STEP 570 in the detailed router's log),
+# and how far the macros keep their signal pin centres off its lines
+# (flow/macros.tcl, rule "gcell line" of scripts/check_floorplan.py)
+export ROUTE_GCELL = 0.57
+export MACRO_PIN_GCELL_CLEARANCE = 0.003
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
 

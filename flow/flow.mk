@@ -93,6 +93,7 @@ FLOORPLAN_CASES := \
 	"--def tests/cases/floorplan_bad_macros_pins.def|notch keep-out" \
 	"--def tests/cases/floorplan_bad_macros_pins.def|orientation" \
 	"--def tests/cases/floorplan_bad_macros_pins.def|access track" \
+	"--def tests/cases/floorplan_bad_macros_pins.def|gcell line" \
 	"--def tests/cases/floorplan_bad_macros_pins.def|north pin clearance" \
 	"--def tests/cases/floorplan_bad_macros_pins.def|pin side" \
 	"--config tests/cases/floorplan_settings_top_layer.mk $(PLACED_ODB)|routing layers"

@@ -77,8 +77,48 @@ proc macros_on_access_track { inst x orientation } {
   return [outline_microns [expr { $dbu + (($offset - $centre) % $pitch) }]]
 }
 
+# The detailed router splits the layout into workers along the global-route
+# cell lines (ROUTE_GCELL). An access via in the strip outside a macro, on a
+# pin whose centre lay exactly on such a line, lost its M4 link to the pin,
+# and the router's connectivity check stopped the step (DRT-0206, run
+# route_4). This gives the least y, at or north of y, that keeps every
+# signal pin centre at least MACRO_PIN_GCELL_CLEARANCE off those lines. The
+# pins stand on a 288 nm pitch and the cell is a multiple of 6 nm, so 3 nm
+# is the most that holds for every pin.
+proc macros_off_gcell_lines { inst y } {
+  set master [$inst getMaster]
+  set step [outline_dbu $::env(ROUTE_GCELL)]
+  set clearance [outline_dbu $::env(MACRO_PIN_GCELL_CLEARANCE)]
+  set centres {}
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend centres [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      }
+    }
+  }
+  set base [outline_dbu $y]
+  for { set shift 0 } { $shift < $step } { incr shift } {
+    set clear 1
+    foreach centre $centres {
+      set offset [expr { ($base + $shift + $centre) % $step }]
+      if { $offset < $clearance || $step - $offset < $clearance } {
+        set clear 0
+        break
+      }
+    }
+    if { $clear } {
+      return [outline_microns [expr { $base + $shift }]]
+    }
+  }
+  utl::error FLW 14 "[$inst getName]: no y keeps its pins off the global-route cell lines"
+}
+
 # x up to the site grid and on to the access track, y down to the row grid
-# of the core
+# of the core and up off the global-route cell lines
 proc macros_place { inst x y orientation } {
   lassign [outline_core] core_xmin core_ymin
   set site [outline_site_width]
@@ -86,6 +126,7 @@ proc macros_place { inst x y orientation } {
   set x [expr { $core_xmin + ceil(($x - $core_xmin) / $site - 1e-6) * $site }]
   set x [macros_on_access_track $inst $x $orientation]
   set y [expr { $core_ymin + floor(($y - $core_ymin) / $row + 1e-6) * $row }]
+  set y [macros_off_gcell_lines $inst $y]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   return [list $x $y]

@@ -146,6 +146,38 @@ def access_strip_centre(inst):
     return x + max(highs) + half
 
 
+def gcell_lines(block, settings):
+    """Origin and step of the global-route cell lines in y: the layout's own
+    grid once global routing has made one, else ROUTE_GCELL from origin 0."""
+    grid = block.getGCellGrid()
+    ys = grid.getGridY() if grid else []
+    if len(ys) >= 2:
+        return ys[0], ys[1] - ys[0], "the layout's gcell grid"
+    dbu = block.getDbUnitsPerMicron()
+    return 0, round(float(settings["ROUTE_GCELL"]) * dbu), "ROUTE_GCELL"
+
+
+def pins_near_gcell_lines(inst, lines, clearance):
+    """Signal pin centres of a macro closer than clearance to a gcell line in y.
+
+    The detailed router splits its work along those lines; an access via
+    outside a macro, on a pin whose centre lay on one, lost its link to the
+    pin and stopped the router (DRT-0206)."""
+    origin, step, _ = lines
+    near = []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() != "SIGNAL":
+            continue
+        if len(iterm.getMTerm().getMPins()) != 1:
+            raise RuntimeError(f"{inst.getName()}/{iterm.getMTerm().getName()} is not one pin shape")
+        box = iterm.getBBox()
+        centre = (box.yMin() + box.yMax()) // 2
+        offset = (centre - origin) % step
+        if min(offset, step - offset) < clearance:
+            near.append((iterm.getMTerm().getName(), centre))
+    return near
+
+
 def check_macros(block, settings, box, corner, report):
     dbu = block.getDbUnitsPerMicron()
     grid = block.getTech().getManufacturingGrid()
@@ -154,6 +186,8 @@ def check_macros(block, settings, box, corner, report):
     cx, cy = corner
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     tracks = m5_tracks(block)
+    lines = gcell_lines(block, settings)
+    clearance = round(float(settings["MACRO_PIN_GCELL_CLEARANCE"]) * dbu)
     if len(macros) != 16:
         report.fail("macros", f"{len(macros)} macros, expected 16")
     boxes = []
@@ -195,6 +229,13 @@ def check_macros(block, settings, box, corner, report):
                         f"x {centre / dbu:.3f} um, off the M5 tracks "
                         f"({tracks[0] / dbu:g} + n * {tracks[1] / dbu:g} um)")
             faults += 1
+        near = pins_near_gcell_lines(inst, lines, clearance)
+        if near:
+            pin, centre = near[0]
+            report.fail("gcell line", f"{name} has {len(near)} signal pin centres within "
+                        f"{clearance / dbu * 1000:g} nm of a global-route cell line ({lines[2]}, "
+                        f"step {lines[1] / dbu:g} um), first {pin} at y {centre / dbu:.3f} um")
+            faults += 1
         for other, other_edges in boxes:
             if (edges[0] < other_edges[2] and edges[2] > other_edges[0]
                     and edges[1] < other_edges[3] and edges[3] > other_edges[1]):
@@ -202,7 +243,8 @@ def check_macros(block, settings, box, corner, report):
                 faults += 1
         boxes.append((name, edges))
     if not faults:
-        report.note("macros", f"{len(macros)} macros R0 or MY, on grid, access strips on M5 tracks, clear of the "
+        report.note("macros", f"{len(macros)} macros R0 or MY, on grid, access strips on M5 tracks, pins off the "
+                    f"gcell lines ({lines[2]}), clear of the "
                     f"{strip / dbu:g} um strip")
 
 
