@@ -71,15 +71,23 @@ it between 32% and 55%.
 Macros
 ======
 
-Macros are placed with pins west (R0) or east (MY), y on the 0.27 um row
-grid, and fixed. Every fakeram pin is a 24 nm M4 square inside the view's
+Macros are placed with pins west (R0) or east (MY) and fixed. Every fakeram pin is a 24 nm M4 square inside the view's
 M1 to M4 obstruction, reached only by a via from M5, which the detailed
 router's pin access puts in the strip one M5 width (24 nm) wide beside the
 pin, inside the macro: on an M5 track if one passes there, else on a
 half-track, where the router's grid has no M5 line and the via can lead
 nowhere (DRT-0255). Each x is therefore the first at or east of the
 0.054 um site grid that puts an M5 track (0.012 um + n x 0.048 um) through
-the middle of that strip (``runs/route_3.rst``). Instance names are
+the middle of that strip (``runs/route_3.rst``). Each y is the first at
+or north of the 0.27 um row grid that keeps every signal pin centre 3 nm
+or more off the lines of the global router's 0.57 um cells, along which
+the detailed router splits its work: an access via outside a macro, on a
+pin whose centre lay on such a line, lost its link to the pin and stopped
+the router's connectivity check (DRT-0206, ``runs/route_4.rst``). The pins
+stand on a 0.288 um pitch, so 3 nm is the most that holds for every pin;
+it puts the waiting list on the row grid and every other macro 3 nm above
+it. The floorplan check holds both rules (``access track``, ``gcell
+line``). Instance names are
 matched to the roles below, and the way and half come from the instance
 names.
 
@@ -91,11 +99,12 @@ names.
      - orientation
    * - 8 data (bank 2w+h holds half h of way w)
      - one row along the top of the south leg, flush with the east core
-       edge, y 17.01 to 101.01, in the order 0 2 | 4 6 | 1 3 | 5 7
+       edge, y 17.013 to 101.013, in the order 0 2 | 4 6 | 1 3 | 5 7
      - each pair MY then R0, so its pins face a shared channel; pairs
        stand back to back
    * - waiting list
-     - back to back with the west end of the data row, bottom aligned
+     - back to back with the west end of the data row, on the row grid 3 nm
+       below the data row's bottom
      - R0, pins to the west part
    * - 2 record
      - facing pair 4.32 um from the west core edge, top 8 um below the

@@ -12,7 +12,8 @@ export VERILOG_FILES = $(foreach file,$(RTL_FILES),$(abspath $(PROJECT_DIR)/$(fi
 export SDC_FILE = $(abspath $(PROJECT_DIR)/$(FLOW_SDC))
 export ADDITIONAL_LEFS = $(foreach macro,$(FAKERAM),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(FAKERAM),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-export ADDITIONAL_GDS = $(foreach macro,$(FAKERAM),$(PLATFORM_DIR)/gds/$(macro).gds)
+# The kit ships no GDS for the fakeram views: the GDS merge leaves their cells
+# empty, which the platform allows (GDS_ALLOW_EMPTY = fakeram.*)
 
 # corners and threshold voltages
 export ASAP7_USE_VT = LVT RVT SLVT

@@ -150,7 +150,7 @@ Global route, 14 threads::
 Detailed routing, 14 threads: pin access found an access point for every
 pin, and the first iteration ran to its end with no DRT-0255 (24 minutes,
 33,518 violations). The connectivity check after it stopped the step on
-one net, the clock of tag 0::
+one net, the write enable (``we_in``) of tag 0::
 
    Error: net9065 1 pin not visited #guides = 17
    frPathSeg: begin (59340 151632 ) end ( 59436 151632 ) layerNum 12
@@ -170,7 +170,7 @@ Attempt H, on the same global route (commit 4be2696): an M5 obstruction
 routing, so that the pin access would keep only the strip inside the
 macro. It counted 898 valid macro access points in place of 3,184, ran the
 first iteration to its end (about 30 minutes, 51,984 violations) and
-stopped the same way on two nets: tag 0's clock again, ending in a via at
+stopped the same way on two nets: tag 0's ``we_in`` again, ending in a via at
 x 59.340 inside the obstruction, and bank 3's ``read_data[10]``, ending in
 a via at x 134.700, 12 nm west of its pin. The obstruction keeps no access
 point out of that strip, and it was taken out of the flow again.
