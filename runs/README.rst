@@ -214,3 +214,41 @@ did not reach.
      - 51,984 (first iteration)
      - `-`
      - 54,992
+   * - :doc:`route_4`
+     - route_3's global route with the macros 3 nm north (experiment I);
+       stopped by hand in the second iteration
+     - `-`
+     - `-`
+     - `-`
+     - 702
+     - 33,606 (first iteration)
+     - `-`
+     - 54,992
+   * - :doc:`route_4`
+     - detailed placement, commit 1646ae8 (pin centres off the gcell lines)
+     - 0
+     - 0
+     - `-`
+     - `-`
+     - `-`
+     - 6,521
+     - 48,886
+   * - :doc:`route_4`
+     - clock tree, setup and hold repair, commit 1646ae8
+     - -7.4
+     - `-`
+     - -113.4
+     - `-`
+     - `-`
+     - 7,426
+     - 56,514
+   * - :doc:`route_4`
+     - global and detailed route, commit 1646ae8; stopped by hand after
+       13 of 20 iterations
+     - `-`
+     - `-`
+     - `-`
+     - 884
+     - 2,561 (iteration 12)
+     - 7,426
+     - 56,514
