@@ -218,3 +218,49 @@ end-of-line spacing 200, cut spacing 197, cut shorts 37, rectangle-only
 The global-route database of this pass with the markers of iteration 10
 in red. Orange are macros, blue scan flops, grey other cells, green the
 pins.
+
+Experiments J and K
+===================
+
+Soft placement blockages (``odb::dbBlockage_create``, ``setSoft``) added
+after the macro placement, each pass taken from the macro placement
+through the tree to the flow's own global route with 7 threads, beside
+the pass above with none. The blockages lived in an experiment's copy of
+the macro placement script only and are not in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - soft blockages
+     - after the tree: setup / hold WNS (ps)
+     - global route overflow (total; H in the south-west, x 20 to 80 um,
+       y 0 to 40 um; H at the inner corner, x 100 to 140 um, y 80 to
+       120 um)
+     - wire length (um)
+   * - 1646ae8
+     - none
+     - -7.4 / -113.4
+     - 884; 385; 194
+     - 875,132
+   * - J
+     - the channel between banks 0 and 2 from the core's south edge to
+       y 29 um (12 um up the channel)
+     - -6.3 / -69.5
+     - 2,549; 0; 1,651
+     - 903,632
+   * - K
+     - as J, and the south strip under banks 0 to 4 (x 20.8 to 81.1 um,
+       up to the macros at y 17.0 um)
+     - -15.0 / -42.9
+     - 3,823; 0; 2,511
+     - 930,656
+
+Both cleared the south-west completely and moved the overflow to the
+inner corner, with three to four times the total overflow: the nets most named there are then the
+record macro's write data (``buffer.record_high_memory.write_data``) and
+the fill record (``buffer.fill_record``), the bus from the fill engine to
+the data banks and the record buffer, which crosses the inner corner
+between the two legs. The logic that the blockages pushed out of the
+south-west went north, into that crossing. Neither is taken into the
+flow; the two congestion points have to be relieved together.
