@@ -252,3 +252,23 @@ did not reach.
      - 2,561 (iteration 12)
      - 7,426
      - 56,514
+   * - :doc:`route_4`
+     - experiment J: soft blockage at the south mouth of the channel
+       between banks 0 and 2; global route
+     - -6.3
+     - `-`
+     - -69.5
+     - 2,549
+     - `-`
+     - 7,403
+     - `-`
+   * - :doc:`route_4`
+     - experiment K: as J, and over the south strip under banks 0 to 4;
+       global route
+     - -15.0
+     - `-`
+     - -42.9
+     - 3,823
+     - `-`
+     - 7,390
+     - `-`
