@@ -62,8 +62,8 @@ register on the north edge: 105.03 um.
 
 Because the macro fit is larger than the area-derived size, the utilization
 is 37.6% and not 50%. With tap cells and the buffers that placement adds it
-is 44.4% after detailed placement (run ``route_3``, commit 3b5eab3; 44.5%
-in run ``place_7``), at a placement
+is 44.3% after detailed placement (run ``route_4``, commit 1646ae8; 44.4%
+in run ``route_3``), at a placement
 density of 0.70 that keeps the line state in the west leg (runs ``place_4``
 to ``place_6``). The floorplan check holds
 it between 32% and 55%.

@@ -569,15 +569,15 @@ pins enter on that edge.
 
 The macro rows, not the cell area, set the outline. At 50% utilization the
 core would be 27,561 um2, while the macro rows and their derived channels need
-31,216 um2. The utilization is therefore 37.6% after synthesis and 44.4%
-after placement (run ``route_3``, commit 3b5eab3). The derivation, the
+31,216 um2. The utilization is therefore 37.6% after synthesis and 44.3%
+after placement (run ``route_4``, commit 1646ae8). The derivation, the
 macro positions, the channel widths, the pin pitches and the grid are given
-in :doc:`floorplan`. The placed design has 42,328 standard cells, or 49,103
-instances with the tap cells and macros (run ``route_3``; 42,419 in run
-``place_7`` before the macros moved by 2 to 62 nm), against the plan's
+in :doc:`floorplan`. The placed design has 42,111 standard cells, or 48,886
+instances with the tap cells and macros (run ``route_4``; 42,328 in run
+``route_3`` before the macros moved 3 nm north), against the plan's
 estimate of about 50,000 placed cells. The planned size is corrected to
 about 42,000 placed standard cells. The clock tree and hold repair bring
-the instances to 54,992 (run ``route_3``).
+the instances to 56,514 (run ``route_4``).
 
 Timing budgets
 ==============
