@@ -213,6 +213,12 @@ names. Kinds over the whole layout: shorts 1,320 (M4 650, M6 227, M2
 end-of-line spacing 200, cut spacing 197, cut shorts 37, rectangle-only
 12 and 4 rechecks.
 
+Of the tree step's cells (``4_cts.odb``), 161 of the 1,293 clock buffers
+and gates stand in that same square, more than in any other, while only 25
+of the 6,293 hold buffers do (most stand in the west leg, x 0 to 40 um, y
+60 to 140 um). The miss table's clock trees, named by the markers there,
+are part of that load.
+
 .. image:: route_4.png
 
 The global-route database of this pass with the markers of iteration 10
