@@ -93,12 +93,20 @@ export MAX_ROUTING_LAYER = M7
 # tree stage repairs setup and hold, and the last misses go to the ECO stage.
 # The detailed router's iterations are bounded, so that a first pass over
 # the overflow that global routing left ends with its violations counted.
-export DETAILED_ROUTE_END_ITERATION ?= 20
+# Ten: at 14 threads iterations 0 to 9 took 132 min and left 3,622
+# violations; iterations 10 to 12 took 14, 18 and 21 min more and removed
+# about 10% each (runs/route_4.rst).
+export DETAILED_ROUTE_END_ITERATION ?= 10
 # the ECO stage on the routed database (flow/eco_route.tcl), before the fill
 # cells: setup, then hold on the extracted wires
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco_route.tcl
 export ECO_SETUP_ITERATIONS ?= 300
 export ECO_HOLD_ITERATIONS ?= 1000
+# The ECO's detailed route keeps the routed wires and starts from the
+# violations that the route stage left, so each of its iterations costs as
+# much as a late one of that stage (14 to 32 min in runs/route_4.rst); it is
+# bounded on its own.
+export ECO_ROUTE_END_ITERATION ?= 3
 # the flow clears its own margins before the route stage, so the ECO has its own
 export ECO_TNS_PERCENT = $(TNS_END_PERCENT)
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

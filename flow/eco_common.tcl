@@ -1,15 +1,28 @@
 # Procedures of the ECO stage (flow/eco_route.tcl). ORFS sources hooks inside
 # a procedure, so what they share is global.
 
-# Extracts the routed wires and reads them at both corners: with one
-# read_spef for all corners the fast corner's hold was seen 6 ps off.
-proc eco_extract { spef } {
-  if { ![info exists ::eco_corner_defined] } {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_corner_defined 1
+# Extracts the routed wires of a written database and reads them at both
+# corners: with one read_spef for all corners the fast corner's hold was seen
+# 6 ps off. extract_parasitics drops the detailed router's patches from the
+# database that it runs on, so it runs in a session of its own on the
+# written database, and the database of this stage keeps its patches.
+proc eco_extract { odb spef } {
+  set script [file rootname $spef]_extract.tcl
+  set out [open $script w]
+  puts $out "read_db $odb"
+  puts $out "define_process_corner -ext_model_index 0 X"
+  puts $out "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $out "write_spef $spef"
+  close $out
+  file delete $spef
+  set log [file rootname $spef]_extract.log
+  if { [catch { exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) \
+                  $script > $log 2>@1 } err] } {
+    utl::error FLW 93 "extraction of $odb failed ($err); see $log"
   }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  if { ![file exists $spef] || [file size $spef] == 0 } {
+    utl::error FLW 94 "extraction of $odb wrote no SPEF; see $log"
+  }
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }

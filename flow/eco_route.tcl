@@ -14,7 +14,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 set_propagated_clock [all_clocks]
-eco_extract $results/5_2_route.spef
+eco_extract $results/5_2_route.odb $results/5_2_route.spef
 eco_report "before the ECO" $reports/eco_before.rpt
 
 if { $::env(ECO_SETUP_ITERATIONS) == 0 && $::env(ECO_HOLD_ITERATIONS) == 0 } {
@@ -61,9 +61,11 @@ foreach net $nets {
 utl::info FLW 91 "ECO: [dict size $touched] instances new, resized or moved; [llength $nets] nets rerouted"
 global_route -end_incremental -allow_congestion
 
-set arguments [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+set arguments [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 \
   -output_drc $reports/5_2_route_eco_drc.rpt]
 detailed_route {*}$arguments
 
-eco_extract $results/5_2_route_eco.spef
+# written for the extraction only; the flow writes the stage's database
+write_db $results/5_2_route_eco.odb
+eco_extract $results/5_2_route_eco.odb $results/5_2_route_eco.spef
 eco_report "after the ECO" $reports/eco_after.rpt

@@ -84,3 +84,16 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops and stitched into eight chains after placement, so scan_in drives nothing and scan_out is tied low until then"
+
+# outputs and inputs that the interface fixes (doc/interface.rst, ports and
+# "AXI4 read master")
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+         "axi_arlen", "axi_arsize", "axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot", "axi_arqos"]
+reason = "a record is 32 bytes at a multiple of 32 bytes and is read in one INCR beat of 32 bytes (ARLEN 0, ARSIZE 5, ARBURST 1), normal non-cacheable modifiable (ARCACHE 0x2), with no lock, protection or QoS"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "every read is one beat, so RLAST carries nothing that the block needs and the interface ignores it"
