@@ -44,14 +44,15 @@ ci:
 
 # the whole sign-off from committed files: the flow to GDS, the project's
 # own checks on the final database, then every check of the signoff command
-# in both modes
+# in both modes; SIGNOFF_ARGS=--record also renews runs/signoff.csv
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_ARGS ?=
 
 signoff: gds
 	tests/xcheck/run.sh
 	$(MAKE) scan-check DB=$(FINAL_ODB)
 	scripts/check_utilization_slvt.sh $(FINAL_ODB)
-	signoff run $(CONFIG) -j $(JOBS)
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS)
 
 # renews runs/signoff.csv from a full run (not in CI)
 record: gds
