@@ -100,8 +100,13 @@ export DETAILED_ROUTE_END_ITERATION ?= 10
 # the ECO stage on the routed database (flow/eco_route.tcl), before the fill
 # cells: setup, then hold on the extracted wires
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco_route.tcl
-export ECO_SETUP_ITERATIONS ?= 300
-export ECO_HOLD_ITERATIONS ?= 1000
+# The pass leaves the repair out (0 iterations: the stage only extracts and
+# reports), since the route after a repair starts from all the violations
+# that the route stage left and would add an hour or more to the pass; the
+# repair is judged on a copy of the routed database (runs/route_5.rst).
+# 300 and 1000 repair.
+export ECO_SETUP_ITERATIONS ?= 0
+export ECO_HOLD_ITERATIONS ?= 0
 # The ECO's detailed route keeps the routed wires and starts from the
 # violations that the route stage left, so each of its iterations costs as
 # much as a late one of that stage (14 to 32 min in runs/route_4.rst); it is
