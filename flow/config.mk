@@ -93,9 +93,10 @@ export MAX_ROUTING_LAYER = M7
 # tree stage repairs setup and hold, and the last misses go to the ECO stage.
 # The detailed router's iterations are bounded, so that a first pass over
 # the overflow that global routing left ends with its violations counted.
-# Ten: at 14 threads iterations 0 to 9 took 132 min and left 3,622
-# violations; iterations 10 to 12 took 14, 18 and 21 min more and removed
-# about 10% each (runs/route_4.rst).
+# The router runs iterations 0 to DETAILED_ROUTE_END_ITERATION. At 10:
+# in route_4 at 14 threads iterations 0 to 10 took 150 min and left 3,309
+# violations, and iterations 11 and 12 took 21 and 32 min more for about
+# 10% fewer each (runs/route_4.rst).
 export DETAILED_ROUTE_END_ITERATION ?= 10
 # the ECO stage on the routed database (flow/eco_route.tcl), before the fill
 # cells: setup, then hold on the extracted wires
@@ -115,4 +116,5 @@ export ECO_ROUTE_END_ITERATION ?= 3
 # the flow clears its own margins before the route stage, so the ECO has its own
 export ECO_TNS_PERCENT = $(TNS_END_PERCENT)
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_post.tcl

@@ -29,7 +29,7 @@ CTS_HOOKS := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tcl flow/scan_
 	flow/scan_restitch.tcl flow/scan_common.tcl
 ROUTE_HOOKS := flow/global_route.tcl flow/notch_blockage.tcl
 ECO_HOOKS := flow/eco_route.tcl flow/eco_common.tcl
-FINAL_HOOKS := flow/final_report_post.tcl
+FINAL_HOOKS := flow/final_report_pre.tcl flow/final_report_post.tcl
 
 define rerun_after_hooks
 	@for hook in $(2); do \
