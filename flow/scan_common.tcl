@@ -97,7 +97,10 @@ proc scan_connect_output { port net } {
   set inst [$driver getInst]
   if { [string match TIE* [[$inst getMaster] getName]] } {
     $driver disconnect
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] "scan_out_buffer_$port"]
+    # no brackets in the name: the database keeps a bus index unescaped, and
+    # the SPEF's escaped form of it is not found again (STA-1648, route_5)
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] \
+                  "scan_out_buffer_[string map {[ _ ] {}} $port]"]
     $buffer setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
