@@ -111,7 +111,9 @@ Findings
      - none as stated
      - Budgets count from the mean clock arrival. Port registers are
        clocked within 5% of the period of that mean.
-     - sign-off clocks check
+     - sign-off clocks check; in run ``route_5`` 3 of 805 port registers
+       missed it (``invalidate.comparing``, 70.0 ps from the mean against
+       45.5 ps at SS), listed in ``signoff/pending``
 
 Second set of cases
 ===================

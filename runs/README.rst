@@ -244,7 +244,7 @@ did not reach.
      - 56,514
    * - :doc:`route_4`
      - global and detailed route, commit 1646ae8; stopped by hand after
-       13 of 20 iterations
+       13 of 21 iterations (0 to 20)
      - `-`
      - `-`
      - `-`
@@ -271,4 +271,24 @@ did not reach.
      - 3,823
      - `-`
      - 7,390
+     - `-`
+   * - :doc:`route_5`
+     - detailed route (iterations 0 to 10), fill, final report, GDS,
+       sign-off (SIGNOFF FAIL), commit 5c4035e on the databases of 1646ae8
+     - -275.4
+     - -138.4
+     - -85.8
+     - 884
+     - 3,309
+     - 7,426
+     - 56,514
+   * - :doc:`route_5`
+     - experiment L: the ECO's setup repair on a copy of the routed
+       database; stopped by RSZ-0074 after 60 iterations
+     - -203.6
+     - -112.8
+     - `-`
+     - `-`
+     - `-`
+     - `-`
      - `-`

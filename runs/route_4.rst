@@ -182,8 +182,8 @@ iteration and its time:
 The run was stopped by hand after iteration 12 (3 hours 23 minutes of
 detailed routing): each iteration took off about a tenth of what was left
 and took longer than the one before, with fewer threads busy, so the
-twenty iterations of the flow would not have ended within the time left
-for this pass, and its routed database was not written. No ECO, fill, GDS
+21 iterations of the flow (0 to 20, as run route_5 found) would not have
+ended within the time left for this pass, and its routed database was not written. No ECO, fill, GDS
 or sign-off run followed.
 
 The markers of iteration 10 (``5_route_drc.rpt-10.rpt``, 3,309) by 20 um
