@@ -26,7 +26,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# -nofsm keeps every state register in the RTL's own encoding: the sign-off
+# rtl check pairs netlist registers with the RTL's by name, and found the
+# fill engine's three-bit state re-encoded one-hot in seven flops (run route_5)
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 909
 
 # floorplan: an L of 196.02 x 207.36 um with a notch of 81.54 x 105.03 um in
