@@ -263,7 +263,13 @@ of 384 bits, so that 762 registers on each side have no partner and those
 they feed are not matched either (``state.valid``, ``buffer.done``,
 ``fill.fill_select`` and others). A synthesis probe of the canonicalized
 RTL with ``synth -nofsm`` kept ``fill.state`` at three bits; ``recency``
-kept its two 384-bit words.
+kept its two 384-bit words. With ``-nofsm`` in SYNTH_ARGS and ``recency``
+declared packed (``logic [255:0][2:0]``), the flow's synthesis of that RTL
+named the bits ``state.recency[0]`` to ``[767]``, and ``signoff run --only
+rtl`` on that synthesized netlist (a trial in a copy of the tree) found
+nothing failing: 28 of 26,020 compare points rest on 20,000 random cycles,
+the rest are proved. Commit 720438b makes that change; this pass's routed
+database was built before it.
 
 Every failure is listed with its figure in ``signoff/pending``.
 
