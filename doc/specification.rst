@@ -658,12 +658,9 @@ mutants.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 720438b. Its last change, for the sign-off rtl
-check of run ``route_5``, declares the line state's recency bits as a
-packed array, so that synthesis keeps each set's three bits as registers
-of their own; the change before it (commit f7c2e78) made the miss table
-register its no-match beside the match, so that the clock-gate enables of
-the entries take no 48-bit reduction. The bench passes on it; coverage,
-the mutants and the four-state check pass in CI on it. From then on an RTL
-change needs a reason from a report, a review finding or a failing test,
-named in its commit.
+The RTL is frozen at commit f7c2e78 (the last change: the miss table
+registers its no-match beside the match, so that the clock-gate enables of
+the entries take no 48-bit reduction). The bench, coverage, the mutants
+and the four-state check pass on it. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit.

@@ -17,10 +17,7 @@ module line_state (
 );
 
     logic [3:0]   valid [256];
-    // packed, so that synthesis keeps each set's three bits as registers of their own: as an
-    // unpacked array it was reshaped into two 384-bit words, whose registers the equivalence of
-    // netlist and RTL could not pair (sign-off rtl check, run route_5)
-    logic [255:0][2:0] recency;
+    logic [2:0]   recency [256];
     logic [3:0]   set_valid;
     logic [2:0]   set_recency;
     logic         touch_same;

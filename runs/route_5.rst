@@ -268,8 +268,12 @@ declared packed (``logic [255:0][2:0]``), the flow's synthesis of that RTL
 named the bits ``state.recency[0]`` to ``[767]``, and ``signoff run --only
 rtl`` on that synthesized netlist (a trial in a copy of the tree) found
 nothing failing: 28 of 26,020 compare points rest on 20,000 random cycles,
-the rest are proved. Commit 720438b makes that change; this pass's routed
-database was built before it.
+the rest are proved. Commit 720438b made that change, but Icarus, which runs
+the four-state reset check, cannot elaborate the packed array's writes
+inside the loop over the sets (``error: Array index expressions must be
+constant here``, CI of commit 54d38a8), so the RTL went back to the
+unpacked array and only ``-nofsm`` stays. The recency bits need a form that
+both keep, such as one vector per bit; that is not yet tried.
 
 Every failure is listed with its figure in ``signoff/pending``.
 
