@@ -17,7 +17,12 @@ module line_state (
 );
 
     logic [3:0]   valid [256];
-    logic [2:0]   recency [256];
+    // one vector for each pseudo-lru bit, so that synthesis keeps each set's bits as registers of
+    // their own: as an array of 256 words it was reshaped into two 384-bit words, whose registers
+    // the sign-off rtl check could not pair with the RTL's (run route_5)
+    logic [255:0] recency_0;
+    logic [255:0] recency_1;
+    logic [255:0] recency_2;
     logic [3:0]   set_valid;
     logic [2:0]   set_recency;
     logic         touch_same;
@@ -54,7 +59,8 @@ module line_state (
         set_recency = 3'b000;
         for (int set = 0; set < 256; set++) begin
             set_valid = set_valid | (valid[set] & {4{install_select[set]}});
-            set_recency = set_recency | (recency[set] & {3{install_select[set]}});
+            set_recency = set_recency
+                        | ({recency_2[set], recency_1[set], recency_0[set]} & {3{install_select[set]}});
         end
     end
 
@@ -138,21 +144,21 @@ module line_state (
     always_ff @(posedge clk) begin
         for (int set = 0; set < 256; set++) begin
             if (install && install_select[set]) begin
-                recency[set][0] <= victim_low;
+                recency_0[set] <= victim_low;
                 if (victim_low) begin
-                    recency[set][1] <= victim[0];
+                    recency_1[set] <= victim[0];
                 end
                 else begin
-                    recency[set][2] <= victim[2];
+                    recency_2[set] <= victim[2];
                 end
             end
             else if (touch && touch_select[set]) begin
-                recency[set][0] <= touch_low;
+                recency_0[set] <= touch_low;
                 if (touch_low) begin
-                    recency[set][1] <= touch_way[0];
+                    recency_1[set] <= touch_way[0];
                 end
                 else begin
-                    recency[set][2] <= touch_way[2];
+                    recency_2[set] <= touch_way[2];
                 end
             end
         end
