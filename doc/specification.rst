@@ -658,9 +658,12 @@ mutants.
 RTL freeze
 ==========
 
-The RTL is frozen at commit f7c2e78 (the last change: the miss table
-registers its no-match beside the match, so that the clock-gate enables of
-the entries take no 48-bit reduction). The bench, coverage, the mutants
-and the four-state check pass on it. From then on an RTL change needs a
-reason from a report, a review finding or a failing test, named in its
-commit.
+The RTL is frozen at commit c5cf6c2. Its last change, for the sign-off
+rtl check of run ``route_5``, holds the line state's pseudo-LRU bits in one
+vector for each bit in place of an array of 256 three-bit words, which
+synthesis had reshaped into two 384-bit words; the change before it
+(commit f7c2e78) made the miss table register its no-match beside the
+match, so that the clock-gate enables of the entries take no 48-bit
+reduction. The bench and the four-state check pass on it. From then on an
+RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit.

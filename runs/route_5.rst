@@ -272,8 +272,14 @@ the rest are proved. Commit 720438b made that change, but Icarus, which runs
 the four-state reset check, cannot elaborate the packed array's writes
 inside the loop over the sets (``error: Array index expressions must be
 constant here``, CI of commit 54d38a8), so the RTL went back to the
-unpacked array and only ``-nofsm`` stays. The recency bits need a form that
-both keep, such as one vector per bit; that is not yet tried.
+unpacked array and only ``-nofsm`` stays. With one vector for each recency bit
+(``recency_0`` to ``recency_2``, 256 bits each) and ``-nofsm``, Icarus
+elaborates the line state (four-state check passed), the bench passes,
+and a synthesis of that RTL with ``signoff run --only rtl`` on its netlist
+(a trial in a copy of the tree) found nothing failing: 20 of 26,020
+compare points rest on 20,000 random cycles, the rest are proved. Commit
+c5cf6c2 makes that change; this pass's routed database was built before
+it.
 
 Every failure is listed with its figure in ``signoff/pending``.
 
