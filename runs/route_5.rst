@@ -153,8 +153,8 @@ slew of 108 ps, and the path ends at 1,541 ps against a required time of
     17   18.4   91.3  110.9 1464.2 v place9221/Y (BUFx2_ASAP7_75t_L)
      1    0.9   25.8   76.8 1541.0 v _59774_/Y (OA211x2_ASAP7_75t_R)
 
-The hold misses are scan shift paths (SI pins) and one record macro write
-data input; the tree stage's hold repair had stopped at its 8% buffer
+The ten worst hold misses are nine scan shift paths (SI pins) and one
+record macro write data input; the tree stage's hold repair had stopped at its 8% buffer
 bound (run route_4).
 
 The extraction's SPEF names the eight scan output buffers
