@@ -666,7 +666,7 @@ synthesis had reshaped into two 384-bit words; the change before it
 match, so that the clock-gate enables of the entries take no 48-bit
 reduction. The bench, coverage and the four-state check pass on it, and
 the mutants pass their bars (30 of 30, and 19 of 20 in control logic: mutant
-102, the line state's touch condition inverted, survives because no test
-checks which way a fill replaces). From then on an
+102, the line state's touch condition inverted, survives; a test that tells
+it apart is still to be written). From then on an
 RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit.
