@@ -39,7 +39,7 @@ define rerun_after_hooks
 	done
 endef
 
-.PHONY: synth floorplan place cts route final gds flow-clean
+.PHONY: synth floorplan place cts grt route final gds flow-clean
 
 synth:
 	@mkdir -p $(FLOW_WORK)
@@ -66,7 +66,8 @@ GRT_ITERATIONS ?= 10
 # since a run repeats exactly only at the same count.
 ROUTE_CORES ?= 14
 
-route: cts
+# the global route alone, where a pass is judged before detailed routing
+grt: cts
 	$(call rerun_after_hooks,$(FLOW_RESULTS)/5_1_grt.odb,$(ROUTE_HOOKS))
 	@if [ ! -e $(FLOW_RESULTS)/5_1_grt.odb ] || [ $(FLOW_RESULTS)/4_cts.odb -nt $(FLOW_RESULTS)/5_1_grt.odb ]; then \
 		mkdir -p $(FLOW_LOGS) $(FLOW_WORK)/reports/asap7/emmet_fcc/$(REVISION) && \
@@ -75,6 +76,8 @@ route: cts
 		openroad -exit -no_init flow/global_route.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1 || \
 		{ tail -20 $(FLOW_LOGS)/5_1_grt.log; exit 1; }; \
 	fi
+
+route: grt
 	$(call rerun_after_hooks,$(FLOW_RESULTS)/5_3_fillcell.odb,$(ECO_HOOKS))
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 

@@ -76,6 +76,37 @@ proc scan_input_net { port } {
   return $net
 }
 
+# Net that drives a chain's first flop. The RTL leaves the chain inputs
+# unread, so the flow's port buffering passes over them; each gets a port
+# buffer of its own here, at its pin, as each chain output does (the
+# electrical check found scan_in[5] meeting a flop directly, run route_5).
+proc scan_connect_input { port } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  if { $port_net == "NULL" } {
+    set port_net [odb::dbNet_create $block "scan_port_[string map {[ _ ] {}} $port]"]
+    $bterm connect $port_net
+  }
+  set net [scan_input_net $port]
+  if { $net != $port_net } {
+    return $net
+  }
+  if { [llength [$port_net getITerms]] != 0 } {
+    utl::error FLW 55 "$port already has [llength [$port_net getITerms]] loads"
+  }
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] \
+                "scan_in_buffer_$name"]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "scan_in_net_$name"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
 proc scan_output_driver_of_inst { inst } {
   foreach iterm [$inst getITerms] {
     if { [$iterm isOutputSignal] } {

@@ -19,7 +19,7 @@ foreach {port count} [list clk $::env(SCAN_REGISTER_CHAINS) reg_clk [expr { $::e
   for { set part 0 } { $part < $count } { incr part } {
     set first [expr { $part * $total / $count }]
     set last [expr { ($part + 1) * $total / $count - 1 }]
-    set previous [scan_input_net "scan_in\[$chain\]"]
+    set previous [scan_connect_input "scan_in\[$chain\]"]
     foreach inst [lrange $flops $first $last] {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
