@@ -46,3 +46,29 @@ global_route -congestion_iterations $::env(ITERATIONS) -congestion_report_iter_s
 write_guides $results/route.guide
 write_db $results/5_1_grt.odb
 file copy -force $results/4_cts.sdc $results/5_1_grt.sdc
+
+# Setup timing at the slow corner on the global route's parasitics, where a
+# pass is judged before detailed routing: the routes' detours and layers
+# count here, which the placement estimate leaves out (run route_5's worst
+# net had 329 um of routed wire where the estimate had about half).
+set lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+define_corners slow
+foreach vt {L R SL} {
+  foreach f [glob $lib/asap7sc7p5t_*_${vt}VT_SS_nldm_2*.lib*] { read_liberty -corner slow $f }
+}
+foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
+  read_liberty -corner slow $lib/$macro.lib
+}
+set ::clock_tree_built 1
+read_sdc $results/5_1_grt.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -global_routing
+set report [open $::env(REPORTS)/5_1_grt_timing.rpt w]
+puts $report "setup at the slow corner on global-route parasitics"
+puts $report "wns [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+puts $report "tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+close $report
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 \
+  >> $::env(REPORTS)/5_1_grt_timing.rpt
