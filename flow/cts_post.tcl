@@ -122,7 +122,7 @@ report_worst_slack -min
 # five minutes. The total-slack phase therefore takes the worst tenth of the
 # endpoints (TNS_END_PERCENT).
 if { $::env(SETUP_REPAIR_ITERATIONS) > 0 } {
-  repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     -phases "WNS TNS" -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -skip_last_gasp -verbose
 }
 
