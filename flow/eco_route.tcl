@@ -25,9 +25,15 @@ if { $::env(ECO_SETUP_ITERATIONS) == 0 && $::env(ECO_HOLD_ITERATIONS) == 0 } {
 set before [eco_snapshot]
 global_route -start_incremental -allow_congestion
 
+# Sizing, threshold swaps and pin swaps only: with buffering the repair
+# stopped on RSZ-0074 (a changed net's global route reached one of its 40
+# pins) on route_5's database after 60 moves, and without the incremental
+# global route it crashed. Sizing alone took that database's worst slack
+# from -275 to -107 ps before legalization.
 if { $::env(ECO_SETUP_ITERATIONS) > 0 } {
   repair_timing -setup -setup_margin 0 -repair_tns $::env(ECO_TNS_PERCENT) \
-    -phases "WNS TNS" -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_last_gasp -verbose
+    -phases "WNS TNS" -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_last_gasp \
+    -sequence "vt_swap,sizeup,swap" -skip_buffering -skip_gate_cloning -verbose
 }
 if { $::env(ECO_HOLD_ITERATIONS) > 0 } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
