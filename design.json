@@ -38,7 +38,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=miss_rate", "+test=mixed", "+test=merge", "+test=invalidate", "+test=ordering", "+test=core_reset", "+test=reg_reset", "+test=registers", "+test=random", "+test=line_state"]
+    "plusargs": ["+test=workload", "+test=miss_rate", "+test=mixed", "+test=merge", "+test=invalidate", "+test=ordering", "+test=core_reset", "+test=reg_reset", "+test=registers", "+test=random", "+test=line_state", "+test=replacement"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",

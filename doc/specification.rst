@@ -665,8 +665,8 @@ synthesis had reshaped into two 384-bit words; the change before it
 (commit f7c2e78) made the miss table register its no-match beside the
 match, so that the clock-gate enables of the entries take no 48-bit
 reduction. The bench, coverage and the four-state check pass on it, and
-the mutants pass their bars (30 of 30, and 19 of 20 in control logic: mutant
-102, the line state's touch condition inverted, survives; a test that tells
-it apart is still to be written). From then on an
+the mutants pass their bars (30 of 30, and 20 of 20 in control logic;
+mutant 102, the line state's touch condition inverted for one set, is caught
+by the bench run ``test=replacement``). From then on an
 RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit.

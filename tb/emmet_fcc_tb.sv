@@ -1502,6 +1502,174 @@ module emmet_fcc_tb;
         end
     endtask
 
+    // Each set hits way a and then way a ^ 2, so its pseudo-LRU names the sibling of way a. Sets
+    // next to each other in lookup order take different ways, so an update that reaches another
+    // set changes that set's victim.
+    task automatic hits_stay_in_their_set();
+        logic [31:0] flows[$];
+        bit hits[$];
+        int first[256];
+
+        for (int round = 0; round < 4; round++) begin
+            reload_cache();
+            fill_every_set($sformatf("fill for hits in their own set, round %0d", round));
+            for (int s = 0; s < 256; s++)
+                first[s] = (s + round) % 4;
+            for (int t = 0; t < 2; t++) begin
+                flows.delete();
+                hits.delete();
+                for (int s = 0; s < 256; s++) begin
+                    flows.push_back(set_flow(s, t == 0 ? first[s] : first[s] ^ 2));
+                    hits.push_back(1'b1);
+                end
+                lookup_phase(flows, hits, $sformatf("hit %0d in its own set, round %0d", t, round));
+            end
+
+            flows.delete();
+            hits.delete();
+            for (int s = 0; s < 256; s++) begin
+                flows.push_back(set_flow(s, 14));
+                hits.push_back(1'b0);
+            end
+            lookup_phase(flows, hits, $sformatf("new flow after hits in their own set, round %0d", round));
+
+            flows.delete();
+            hits.delete();
+            for (int s = 0; s < 256; s++) begin
+                for (int w = 0; w < 4; w++) begin
+                    if (w != (first[s] ^ 1)) begin
+                        flows.push_back(set_flow(s, w));
+                        hits.push_back(1'b1);
+                    end
+                end
+                flows.push_back(set_flow(s, 14));
+                hits.push_back(1'b1);
+            end
+            lookup_phase(flows, hits, $sformatf("kept after hits in their own set, round %0d", round));
+
+            flows.delete();
+            hits.delete();
+            for (int s = 0; s < 256; s++) begin
+                flows.push_back(set_flow(s, first[s] ^ 1));
+                hits.push_back(1'b0);
+            end
+            lookup_phase(flows, hits, $sformatf("sibling of the first hit evicted, round %0d", round));
+        end
+    endtask
+
+    // flows of the fill window sweep: ways 0 to 3 of a set, then the two new ones
+    function automatic logic [31:0] window_flow(int set, int index);
+        return make_flow(24'hd00000 + 24'(set * 8 + index), 8'(set));
+    endfunction
+
+    // A full set misses, and its response is released at a range of offsets from a hit on the
+    // same set, so that the hit's update lands before the capture, between the capture and the
+    // install, or after the install. The earlier hits make both bits that the timed hit writes
+    // change, and a second new flow shows the bits that the install left.
+    task automatic hit_during_fill();
+        localparam int OFFSETS = 13;
+        localparam int CASES = 4 * OFFSETS;
+        int earlier_touches[4][$];
+        int timed_way[4];
+        logic [31:0] flows[$];
+        bit hits[$];
+        logic [31:0] kept[$];
+        logic [31:0] evicted[$];
+        bit kept_hits[$];
+        bit evicted_hits[$];
+        longint window_before;
+        longint edge_before;
+
+        earlier_touches[0] = {};
+        timed_way[0] = 0;
+        earlier_touches[1] = {0, 3};
+        timed_way[1] = 1;
+        earlier_touches[2] = {0};
+        timed_way[2] = 2;
+        earlier_touches[3] = {2, 0};
+        timed_way[3] = 3;
+
+        reload_cache();
+        memory.latency_cycles = 24;
+        for (int w = 0; w < 4; w++) begin
+            flows.delete();
+            hits.delete();
+            for (int s = 0; s < CASES; s++) begin
+                flows.push_back(window_flow(s, w));
+                hits.push_back(1'b0);
+            end
+            lookup_phase(flows, hits, $sformatf("fill before the window sweep, way %0d", w));
+        end
+        for (int t = 0; t < 2; t++) begin
+            flows.delete();
+            hits.delete();
+            for (int s = 0; s < CASES; s++) begin
+                if (earlier_touches[s / OFFSETS].size() > t) begin
+                    flows.push_back(window_flow(s, earlier_touches[s / OFFSETS][t]));
+                    hits.push_back(1'b1);
+                end
+            end
+            lookup_phase(flows, hits, $sformatf("touch %0d before the window sweep", t));
+        end
+
+        // negative offsets release the response before the hit is offered
+        window_before = model.touches_during_fill;
+        edge_before = model.touches_before_install;
+        for (int s = 0; s < CASES; s++) begin
+            int offset;
+            offset = s % OFFSETS - 3;
+            memory.hold = 1'b1;
+            offer(window_flow(s, 4));
+            cycles(40);
+            if (offset < 0) begin
+                memory.hold = 1'b0;
+                cycles(-offset);
+                offer(window_flow(s, timed_way[s / OFFSETS]));
+            end
+            else begin
+                offer(window_flow(s, timed_way[s / OFFSETS]));
+                cycles(offset);
+                memory.hold = 1'b0;
+            end
+            wait_quiet();
+        end
+        $display("note: %0d fills with a hit on their set after the capture, %0d with the hit on the edge before the install",
+                 model.touches_during_fill - window_before, model.touches_before_install - edge_before);
+        if (model.touches_during_fill == window_before)
+            fail("no hit updated the pseudo-LRU of a set between the capture and the install of its fill");
+        if (model.touches_before_install == edge_before)
+            fail("no hit updated the pseudo-LRU of a set on the edge before the install of its fill");
+
+        flows.delete();
+        hits.delete();
+        for (int s = 0; s < CASES; s++) begin
+            flows.push_back(window_flow(s, 5));
+            hits.push_back(1'b0);
+        end
+        lookup_phase(flows, hits, "second new flow after the window sweep");
+
+        // the two new flows stay, and two of the four ways are gone
+        for (int s = 0; s < CASES; s++) begin
+            int resident;
+            resident = 0;
+            for (int i = 0; i < 6; i++) begin
+                if (model.flow_resident(window_flow(s, i))) begin
+                    kept.push_back(window_flow(s, i));
+                    kept_hits.push_back(1'b1);
+                    resident++;
+                end
+                else begin
+                    evicted.push_back(window_flow(s, i));
+                    evicted_hits.push_back(1'b0);
+                end
+            end
+            if (resident != 4 || !model.flow_resident(window_flow(s, 4)) || !model.flow_resident(window_flow(s, 5)))
+                fail($sformatf("window sweep set %0d: %0d of its six flows resident in the model", s, resident));
+        end
+        lookup_phase(kept, kept_hits, "kept after the window sweep");
+        lookup_phase(evicted, evicted_hits, "evicted by the window sweep");
+    endtask
+
     // valid bits and pseudo-LRU of every set made visible through hits, misses and reads
     task automatic test_line_state();
         logic [31:0] flows[$];
@@ -1697,6 +1865,15 @@ module emmet_fcc_tb;
         check_counters("line state");
     endtask
 
+    // replacement choice of full sets after hits, with hits on other sets and during fills
+    task automatic test_replacement();
+        start_up(BASE_A);
+        memory.latency_cycles = 24;
+        hits_stay_in_their_set();
+        hit_during_fill();
+        check_counters("replacement");
+    endtask
+
     // a long random mix with a disable and enable in the middle
     task automatic test_random();
         logic [31:0] flows[$];
@@ -1748,6 +1925,7 @@ module emmet_fcc_tb;
             "registers": test_registers();
             "random": test_random();
             "line_state": test_line_state();
+            "replacement": test_replacement();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_test();

@@ -110,6 +110,7 @@ module reference_model (
     longint       line_read_edge[256][4];
     longint       line_capture_edge[256][4];
     logic [2:0]   lru[256];
+    longint       touch_edge[256];
 
     entry_t       entries[int];
     int           next_entry;
@@ -140,6 +141,8 @@ module reference_model (
     longint       reallocations_after_close;
     longint       evictions;
     longint       old_line_hits;
+    longint       touches_during_fill;
+    longint       touches_before_install;
     realtime      last_result_time;
     longint       last_result_edge;
     int           error_count;
@@ -162,6 +165,8 @@ module reference_model (
         reallocations_after_close = 0;
         evictions = 0;
         old_line_hits = 0;
+        touches_during_fill = 0;
+        touches_before_install = 0;
         last_result_time = 0;
         last_result_edge = 0;
         error_count = 0;
@@ -267,6 +272,7 @@ module reference_model (
             for (int w = 0; w < 4; w++)
                 line_valid[s][w] = 1'b0;
             lru[s] = 3'b000;
+            touch_edge[s] = -1;
         end
     endfunction
 
@@ -339,6 +345,10 @@ module reference_model (
                 fail($sformatf("flow %h installed in way %0d while resident in way %0d", entries[index].flow, way, w));
         if (line_valid[set][way])
             evictions++;
+        if (touch_edge[set] > entries[index].capture_edge)
+            touches_during_fill++;
+        if (touch_edge[set] == number - 1)
+            touches_before_install++;
         line_valid[set][way] = 1'b1;
         line_flow[set][way] = entries[index].flow;
         line_record[set][way] = entries[index].data;
@@ -417,10 +427,13 @@ module reference_model (
             // pseudo-LRU updates of hits (e4)
             later.delete();
             foreach (touches[i]) begin
-                if (touches[i].edge_number <= n)
+                if (touches[i].edge_number <= n) begin
                     lru[touches[i].set] = lru_touch(lru[touches[i].set], touches[i].way);
-                else
+                    touch_edge[touches[i].set] = touches[i].edge_number;
+                end
+                else begin
                     later.push_back(touches[i]);
+                end
             end
             touches = later;
 
