@@ -292,3 +292,42 @@ did not reach.
      - `-`
      - `-`
      - `-`
+   * - :doc:`route_6`
+     - pass B: cell padding of one site and a 40 ps setup margin; the
+       flow's legalization after the tree stopped (DPL-0036)
+     - -6.0 against the 40 ps margin
+     - `-`
+     - -27.6
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+   * - :doc:`route_6`
+     - clock tree, setup and hold repair, clean checkout, M5 straps every
+       2.7 um
+     - +0.35
+     - `-`
+     - -35.4
+     - `-`
+     - `-`
+     - 7,371
+     - 48,612
+   * - :doc:`route_6`
+     - global route, on its own parasitics
+     - -387.4
+     - -92.7
+     - `-`
+     - 3,320
+     - `-`
+     - `-`
+     - `-`
+   * - :doc:`route_6`
+     - experiment N on route_5's routed database: the ECO's sizing-only
+       setup repair and hold repair, before legalization
+     - -64.1
+     - -8.0
+     - -42.1
+     - `-`
+     - `-`
+     - `-`
+     - `-`
