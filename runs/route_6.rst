@@ -178,6 +178,18 @@ which slowed them.
      - 14,663
      - 32.7
      - 4,577
+   * - 7
+     - 14,060
+     - 30.1
+     - 4,247
+   * - 8
+     - 13,383
+     - 31.3
+     - 3,904
+   * - 9
+     - 12,605
+     - 43.2
+     - 3,622
 
 The ECO's repair on route_5's routed database (experiments M and N)
 =====================================================================
