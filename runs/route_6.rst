@@ -190,6 +190,30 @@ which slowed them.
      - 12,605
      - 43.2
      - 3,622
+   * - 10
+     - 12,132
+     - 66.0
+     - 3,309
+
+The step took 5 h 47 min (43 h of CPU), peak memory 24.8 GB, and left
+801,787 um of signal wire. The 12,132 violations after iteration 10, as
+the router counts them::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    329      0    271      0    266      0     89      0
+   EOL                  0    167      0    221      0    185      0    177      0     78      0     22
+   Metal Spacing       27    153      0    380      0    644      0    162      0    128      0     22
+   Recheck              0      4      0      5      0      1      0      0      0      0      0      0
+   Rect Only            0      0      0      0      0    100      0      0      0      0      0      0
+   Short                0    687     60    599      7   1226     51    321     26   1267     11     42
+   eolKeepOut           0    675      0    745      0   1390      0    902      0    620      0     72
+
+That is 3.7 times route_5's count, in line with the global route's
+overflow (3,320 against 884). The M6 shorts (1,267) follow the M6
+overflow in the south-west. The pass's ``make signoff`` (ECO stage with
+extraction and report only, fill, final report, GDS, the project's own
+checks and ``signoff run`` at ``-j 14``) followed the route; its verdict
+is not in this record.
 
 The ECO's repair on route_5's routed database (experiments M and N)
 =====================================================================
