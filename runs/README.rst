@@ -331,3 +331,12 @@ did not reach.
      - `-`
      - `-`
      - `-`
+   * - :doc:`route_6`
+     - detailed route (iterations 0 to 10), clean checkout
+     - `-`
+     - `-`
+     - `-`
+     - 3,320
+     - 12,132
+     - `-`
+     - `-`
