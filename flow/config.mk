@@ -65,9 +65,15 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
 # The west leg holds the line state, reorder buffer and fill engine at about
 # two thirds of its free area. At 0.60 the placer spread line-state flops
 # into the data channels down to the south edge, and global routing
-# overflowed at the inner corner; at 0.70 they stay in the west leg
-# (runs place_4 and place_5).
-export PLACE_DENSITY = 0.70
+# overflowed at the inner corner (runs place_4 and place_5). At 0.70 the
+# miss table spread along the south strip and up the first two data
+# channels, and its gated clocks and the way select's pair results
+# overflowed the strip under banks 2 and 4 (run route_6). From one floorplan
+# database of run route_7, a global route probe of the placement overflowed
+# by 2,065 at 0.70, 1,143 at 0.78 and 1,376 at 0.85, with setup at -26.1,
+# -12.0 and -50.7 ps on placement parasitics: at 0.78 the miss table keeps
+# to the west part and the strip west of bank 4.
+export PLACE_DENSITY = 0.78
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_supply.tcl
