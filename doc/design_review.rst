@@ -87,8 +87,10 @@ Findings
        the larger of the area-derived and macro-fit sizes.
      - runs place_1 and place_4 to place_6: the west leg holds its logic
        at about two thirds of its free area, and below a placement density
-       of 0.70 the line state spilled into the data channels; floorplan
-       check in CI
+       of 0.70 the line state spilled into the data channels; run route_7:
+       at 0.78 the miss table keeps to the west part and the global route
+       probe of the placement overflowed by 1,143 against 2,065 at 0.70;
+       floorplan check in CI
    * - 9
      - The miss table comparator stage was stated two ways.
      - minor

@@ -62,11 +62,16 @@ register on the north edge: 105.03 um.
 
 Because the macro fit is larger than the area-derived size, the utilization
 is 37.6% and not 50%. With tap cells and the buffers that placement adds it
-is 44.3% after detailed placement (run ``route_4``, commit 1646ae8; 44.4%
-in run ``route_3``), at a placement
-density of 0.70 that keeps the line state in the west leg (runs ``place_4``
-to ``place_6``). The floorplan check holds
-it between 32% and 55%.
+is 44.4% after detailed placement (run ``route_7``, commit b79957c; 44.3%
+in run ``route_4``). The placement density is 0.78. Below 0.70 the line
+state spilled into the data channels (runs ``place_4`` to ``place_6``); at
+0.70 the miss table spread along the south strip and up the first two data
+channels, where its gated clocks and the way select's pair results
+overflowed the strip (run ``route_6``); at 0.78 it keeps to the west part
+and the strip west of bank 4, and the global route probe of the placement
+overflowed by 1,143 against 2,065 at 0.70 and 1,376 at 0.85 (run
+``route_7``). The floorplan check holds the utilization between 32% and
+55%.
 
 Macros
 ======

@@ -340,3 +340,40 @@ did not reach.
      - 12,132
      - `-`
      - `-`
+   * - :doc:`route_7`
+     - detailed placement at 0.70, 0.78 and 0.85, rebuilt from committed
+       files; global route probe of each (ideal clocks)
+     - -26.1 / -12.0 / -50.7
+     - -0.11 / -0.03 / -2.9
+     - `-`
+     - 2,065 / 1,143 / 1,376
+     - `-`
+     - 6,541 / 6,529 / `-`
+     - 42,088 / 42,081 / `-`
+   * - :doc:`route_7`
+     - clock tree, setup and hold repair, placement density 0.78
+     - +0.11
+     - `-`
+     - +10.0
+     - `-`
+     - `-`
+     - 7,292
+     - 47,746
+   * - :doc:`route_7`
+     - global route, on its own parasitics
+     - -314.2
+     - -399.6
+     - `-`
+     - 732
+     - `-`
+     - `-`
+     - `-`
+   * - :doc:`route_7`
+     - experiment D: tree with buffers every 50 um, global route
+     - -194.0
+     - -166.4
+     - -44.4 (after the tree)
+     - 937
+     - `-`
+     - `-`
+     - `-`

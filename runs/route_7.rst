@@ -1,0 +1,193 @@
+=====================================================================
+Run route_7: placement density 0.78, rebuilt from committed files
+=====================================================================
+
+The pass started on a new machine with an empty build folder, so every
+result was rebuilt from the committed files: synthesis and the floorplan
+at commit 9e125ff (the RTL of commit c5cf6c2 with ``-nofsm``), placement
+and everything after at commit b79957c, which changes only the placement
+density. Synthesis gave 41,451 cells (21,762.6 um2 with the macros).
+Thread counts: placement 4 (at 0.78; 7 at 0.70), the clock tree 7, global
+routing 7, detailed routing 14. Every timing figure rests on the
+typical-only SRAM views and is an estimate.
+
+Placement density
+=================
+
+Run route_6's global route overflowed by 3,320, most of it horizontal in
+the south strip under banks 0 to 4, where the congested cells named the
+miss table's gated clocks and the way select's pair results. The pictures
+of the placement at 0.70 show why: the miss table's registers (red) fill
+the west part, the whole south strip as far as x 120 um and the lower
+halves of the first two data channels, so its 96 gated clock nets and its
+compare and write broadcasts run along the strip under banks 2 and 4,
+where the pair results of the second channel cross to the record register
+in the first.
+
+From the floorplan database of this pass, three placements (the flow's
+placement step, ``PLACE_DENSITY`` on the command line), each judged by the
+first global route iteration of ``scripts/analysis/global_route_probe.tcl``
+and by setup on placement parasitics with ideal clocks
+(``scripts/analysis/timing.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - density
+     - probe overflow (M2, M4, M6)
+     - horizontal overflow in the south strip, x 40 to 80 um, y 0 to 20 um
+     - setup WNS / TNS on placement parasitics
+     - utilization after placement
+   * - 0.70 (as route_6)
+     - 2,065 (427, 809, 699)
+     - 777
+     - -26.1 ps / -105.7 ps (``control.record_base`` to ``fetch.address``)
+     - 44.46%
+   * - 0.78
+     - 1,143 (119, 475, 367)
+     - 4
+     - -12.0 ps / -28.6 ps (``fill.fill_entry`` to ``fill.fill_flow_id``)
+     - 44.37%
+   * - 0.85
+     - 1,376 (134, 498, 518)
+     - 0
+     - -50.7 ps / -2,899.8 ps (``fill.fill_entry`` to ``fill.fill_select``)
+     - `-`
+
+At 0.78 the miss table keeps to the west part, the strip west of bank 4
+and the first data channel; the strip under banks 2 and 4 is clear. What
+overflow is left lies at the inner corner (x 100 to 140 um, y 80 to
+120 um), where the congested cells traced to their registers
+(``scripts/analysis/congestion_trace.py``) are the line state's read
+multiplexers and write decode (``state.valid``, ``state.recency_*`` to
+``state.fill_valid``, ``state.fill_recency``; ``lookup.stage2_set`` to
+``state.recency_*``) and the fill record towards the high-half banks. At
+0.85 the fill engine's entry index to its select register misses by
+50.7 ps and the inner corner overflows further. The flow takes 0.78
+(commit b79957c).
+
+.. image:: route_7_place_070.png
+   :width: 320
+
+.. image:: route_7_place_078.png
+   :width: 320
+
+The placements at 0.70 (first) and 0.78, drawn by
+``scripts/analysis/module_picture.py``: macros orange, miss table red,
+record register dark blue, other way-select registers light blue, record
+buffer green, line state purple, fill engine amber, fetch master brown,
+lookup input cyan, control, bridge and invalidate unit magenta, other
+registers dark grey, other cells light grey.
+
+A fence for the miss table (failed)
+-----------------------------------
+
+A second experiment put the miss table's 3,162 registers and clock gates
+(1,142.5 um2) in a region of the south strip under banks 4 to 7 (x 64.4 to
+194.9 um, y 1.08 to 17.0 um), first as an inclusive region with its
+instances added to the region: the placer ignored it, and the placement
+was the same as without it. As an exclusive region with a group, the
+placer counted 8,363.8 um2 of fixed instances inside the 2,078.2 um2
+region (the six macros whose halos reach into it), set a negative target
+density, and diverged::
+
+   [WARNING GPL-0302] Target density 0.7000 is too low for the available free area.
+   Automatically adjusting to uniform density -0.1600.
+   ...
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
+
+The region lived in an experiment's copy of the floorplan database only
+and is not in the flow.
+
+Clock tree
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - cells
+   * - after the tree, before repair (placement parasitics)
+     - -137.6
+     - -104.5
+     - `-`
+   * - after the tree stage's repair (870 hold buffers)
+     - +0.11
+     - +10.0 (2,249 endpoints before)
+     - 47,746; 7,292.0 um2, utilization 49.56%, SLVT 9.87%
+
+The chain stitch made the same eight chains as route_6 (seven of 1,120 or
+1,121 flops on clk, 103 on reg_clk). Registers arrive -57.1 to +34.5 ps
+from the mean at the slow corner; 34 port registers were moved to another
+leaf in the first two rounds and none was left beyond the 30 ps window.
+
+Global route
+============
+
+Own step, 7 threads::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              387271        143766           37.12%             2 /  0 / 139
+   M3              508864        265606           52.20%             0 /  1 /  8
+   M4              401799        144968           36.08%             4 /  1 / 263
+   M5              623679        283661           45.48%             1 /  4 / 70
+   M6              674412        253162           37.54%             4 /  1 / 228
+   M7              681424        146265           21.46%             0 /  3 / 24
+   Total          3277449       1237428           37.76%            11 / 10 / 732
+   [INFO GRT-0018] Total wirelength: 831566 um
+
+That is 732 against route_6's 3,320 and route_4's 884, and 91,242 um less
+wire (route_6: 922,808 um). Of the 587 horizontal, 152 lie in the strip
+under bank 0 (x 20 to 40 um, y 0 to 20 um), 135 under bank 4 (x 60 to
+80 um) and 83 at the inner corner (x 100 to 120 um, y 100 to 120 um).
+
+Setup on the global route's parasitics is -314.2 ps, TNS -399.6 ns
+(route_6: -387.4 ps, -92.7 ns). The worst paths start at miss-table
+registers in the west part, and the cause is their clock, not their
+logic: the launch clock arrives 695.1 ps after the edge against 337.4 ps
+at the capture register. The tree buffers one level above the leaves,
+``clkbuf_4_0_0_clk_regs`` and ``clkbuf_4_1_0_clk_regs`` stand at (84,
+40) um in the second data channel and drive six and eight leaf buffers
+in the west part (x 3 to 8 um, y 21 to 67 um). The tree builder took that as
+an 80 um wire on its M5 model; the global route took the net of
+``clkbuf_4_1_0_clk_regs`` down the channel, west along the strip on M4 and
+up the west part (guides: 205 um on M4, 176 um on M5), 55.1 fF of wire,
+and the leaf buffer behind it arrives 363.1 ps after its input's driver::
+
+     8   73.3   18.2   40.0  329.1 ^ clkbuf_4_1_0_clk_regs/Y (BUFx24_ASAP7_75t_L)
+    21   17.2   52.7  363.1  692.3 ^ clkbuf_leaf_10_clk_regs/Y (BUFx24_ASAP7_75t_L)
+                52.9    2.9  695.1 ^ table_entries.entry_cancelled[36]$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+
+Experiment D: buffers every 50 um in the tree
+---------------------------------------------
+
+The same placement through the tree and the global route with
+``CTS_BUF_DISTANCE=50`` (``clock_tree_synthesis -distance_between_buffers
+50``), 7 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route_7 (stock tree)
+     - experiment D
+   * - after the tree's repair: setup / hold WNS (ps)
+     - +0.11 / +10.0
+     - -6.2 / -44.4
+   * - registers from the mean at the slow corner (ps)
+     - -57.1 to +34.5
+     - -67.4 to +53.5
+   * - global route overflow
+     - 732
+     - 937
+   * - setup on the global route's parasitics: WNS / TNS
+     - -314.2 ps / -399.6 ns
+     - -194.0 ps / -166.4 ns
+
+The launch clock of the same path still arrived 577.4 ps after the edge
+against 374.4 ps at the capture register, so the buffers along the
+trunk shortened the detoured wire's delay but left the branch from the
+second channel to the west part in place. The pass went on with the stock
+tree, which holds hold and the overflow; the setting is not in the flow.
