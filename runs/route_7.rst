@@ -191,3 +191,31 @@ against 374.4 ps at the capture register, so the buffers along the
 trunk shortened the detoured wire's delay but left the branch from the
 second channel to the west part in place. The pass went on with the stock
 tree, which holds hold and the overflow; the setting is not in the flow.
+
+Experiment E: clock nets on M5 to M7
+------------------------------------
+
+The tree database of the pass routed again by the flow's global route step
+with the clock nets held to M5 to M7 (``set_routing_layers -clock M5-M7``
+in place of M4 to M7), 4 threads beside the detailed route: overflow
+1,628 against 732, setup on the global route's parasitics -254.0 ps, TNS
+-222.3 ns. Keeping the clock off M4 keeps it out of the strip's detour but
+takes M6 and M7 from the signals over the macros. The setting is not in
+the flow; the tree's branch to the west part is left for the next pass.
+
+Slew on the tree database
+-------------------------
+
+The tree stage repairs timing but not slew after its second chain stitch.
+On this pass's tree database (placement parasitics, slow corner, a copy
+timed by hand), 43 pins exceed the 320 ps limit: 5 scan output buffers'
+inputs (463 to 518 ps; the chain's last register stands 140 to 226 um
+from its pin), 24 other data pins (scan inputs and line-state outputs
+among them) and 14 clock pins, 6 of them the leaf buffers of the record
+register's gated clock (up to 541 ps), whose one clock gate serves the
+two halves of the register in the first and third data channels.
+``repair_clock_nets`` and ``repair_design`` on that copy inserted 19
+buffers in 10 nets and resized 4 cells, and left the 14 clock pins. Run
+route_6's sign-off found 1,529 pins over the limit at the slow corner, worst
+the input of ``scan_out_buffer_scan_out_4``. A repair of slew after the
+second stitch is not yet in the flow; this pass ran without it.

@@ -27,29 +27,23 @@ def label(inst):
     n = inst.getName()
     n = re.sub(r'\[\d+\]', '[*]', n); n = re.sub(r'\$.*', '', n)
     return n
-def back(net, depth=0, seen=None):
+def trace(net, backward, depth=0):
+    """registers, macros and ports reached from a net through combinational
+    cells, towards its drivers (backward) or its loads"""
     out = set()
-    if net is None or depth > 8: return out
+    if net is None or depth > 8:
+        return out
     for it in net.getITerms():
-        if it.isOutputSignal():
+        if it.isOutputSignal() if backward else it.isInputSignal():
             inst = it.getInst()
-            if seq(inst): out.add(label(inst))
-            else:
-                for jt in inst.getITerms():
-                    if jt.isInputSignal() and jt.getNet() is not None: out |= back(jt.getNet(), depth+1)
-    for bt in net.getBTerms(): out.add('port ' + re.sub(r'\[\d+\]', '[*]', bt.getName()))
-    return out
-def fwd(net, depth=0):
-    out = set()
-    if net is None or depth > 8: return out
-    for it in net.getITerms():
-        if it.isInputSignal():
-            inst = it.getInst()
-            if seq(inst): out.add(label(inst))
-            else:
-                for jt in inst.getITerms():
-                    if jt.isOutputSignal() and jt.getNet() is not None: out |= fwd(jt.getNet(), depth+1)
-    for bt in net.getBTerms(): out.add('port ' + re.sub(r'\[\d+\]', '[*]', bt.getName()))
+            if seq(inst):
+                out.add(label(inst))
+                continue
+            for jt in inst.getITerms():
+                if (jt.isInputSignal() if backward else jt.isOutputSignal()) and jt.getNet() is not None:
+                    out |= trace(jt.getNet(), backward, depth + 1)
+    for bt in net.getBTerms():
+        out.add('port ' + re.sub(r'\[\d+\]', '[*]', bt.getName()))
     return out
 pairs = collections.Counter()
 for name, count in nets.items():
@@ -58,7 +52,7 @@ for name, count in nets.items():
     if net.getSigType() in ('POWER', 'GROUND'): continue
     if net.getSigType() == 'CLOCK' or 'clock' in name or name == 'clk':
         pairs[('clock', re.sub(r'\[\d+\]', '[*]', name))] += count; continue
-    s = back(net); e = fwd(net)
+    s = trace(net, True); e = trace(net, False)
     def fold(ss):
         ss = sorted(ss); return ss[0] + (f' (+{len(ss)-1})' if len(ss) > 1 else '') if ss else '?'
     pairs[(fold(s), fold(e))] += count
