@@ -377,3 +377,12 @@ did not reach.
      - `-`
      - `-`
      - `-`
+   * - :doc:`route_7`
+     - detailed route (iterations 0 to 8); extracted timing before the ECO
+     - -315.8
+     - -431.9
+     - -191.9
+     - 732
+     - 4,824
+     - `-`
+     - `-`

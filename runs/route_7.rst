@@ -219,3 +219,90 @@ buffers in 10 nets and resized 4 cells, and left the 14 clock pins. Run
 route_6's sign-off found 1,529 pins over the limit at the slow corner, worst
 the input of ``scan_out_buffer_scan_out_4``. A repair of slew after the
 second stitch is not yet in the flow; this pass ran without it.
+
+Detailed routing
+================
+
+14 threads, iterations 0 to 8 (``DETAILED_ROUTE_END_ITERATION=8`` on the
+command line, two fewer than the flow's default, to bound the step's
+time), on the global route above. Pin
+access found an access point for every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - elapsed (min)
+     - route_5's count
+     - route_6's count
+   * - 0
+     - 51,719
+     - 13.5
+     - 43,875
+     - 61,859
+   * - 1
+     - 24,200
+     - 14.6
+     - 18,827
+     - 32,004
+   * - 2
+     - 23,640
+     - 13.2
+     - 18,357
+     - 32,770
+   * - 3
+     - 11,090
+     - 15.8
+     - 8,071
+     - 19,604
+   * - 4
+     - 8,121
+     - 11.2
+     - 6,045
+     - 16,645
+   * - 5
+     - 6,819
+     - 9.4
+     - 5,184
+     - 15,297
+   * - 6
+     - 6,124
+     - 7.4
+     - 4,577
+     - 14,663
+   * - 7
+     - 5,456
+     - 7.1
+     - 4,247
+     - 14,060
+   * - 8
+     - 4,824
+     - 8.7
+     - 3,904
+     - 13,383
+
+The step took 1 h 45 min (18 h of CPU, 10.6 threads busy on average),
+peak memory 24.8 GB, and left 724,248 um of signal wire (route_6: 801,787
+um after iteration 10). The count falls faster than route_6's and stays
+about a quarter above route_5's at each iteration, though the global
+route's overflow was lower than route_5's (732 against 884). The 4,824
+violations after iteration 8, as the router counts them::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      0      0      0      0      0      1      0      0      0      0
+   CutSpcTbl            0      0      0      0    144      0    107      0     59      0     14      0
+   EOL                  0     95      0     94      0     96      0     45      0     13      0      3
+   Metal Spacing       43     73      0    225      0    342      0     45      0     21      0      3
+   Recheck              1      7      0     11      0      7      0      1      0      0      0      0
+   Rect Only            0      0      0      0      0     24      0      0      0      0      0      0
+   Short                0    390     37    269      4    649     10     83      2    202      3      7
+   eolKeepOut           0    371      0    338      0    652      0    237      0     87      0      9
+
+On the extracted wires of the routed database (the ECO stage's report
+before any change, ``eco_before.rpt``), setup is -315.8 ps (TNS -431.9 ns)
+and hold -191.9 ps. The worst hold endpoints are miss-table registers in
+the west part (``table_entries.used[2]``, ``address_pending[*]``), whose
+clock arrives late through the detoured branch above, against launches
+from registers on the rest of the tree; the worst setup endpoints are the
+line state's valid and recency bits, launched from the west part.
