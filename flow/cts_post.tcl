@@ -10,6 +10,48 @@ report_clock_skew -setup
 
 set block [ord::get_db_block]
 set reach [expr { 40 * [$block getDbUnitsPerMicron] }]
+
+# The tree builder puts each buffer of the register tree's trunk where its
+# branch splits on a Manhattan model, so a buffer in a data channel can
+# drive leaf buffers 80 um away across a macro row. The global route then
+# took such a net down the channel and along the south strip on M4, and
+# the west part's registers were clocked up to 360 ps late on the routed
+# wires (run route_7). Each trunk buffer that stands more than 40 um from
+# the centroid of its loads moves to that centroid, and legalization puts
+# it on the nearest free site.
+set trunk_moves 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![string match clkbuf_*_clk_regs $name] || [string match clkbuf_leaf_* $name] } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[$inst findITerm Y] getNet] getITerms] {
+    if { [$iterm getInst] != $inst && [[$iterm getMTerm] getIoType] == "INPUT" } {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+  }
+  if { $loads == 0 } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set centre_x [expr { $sum_x / $loads }]
+  set centre_y [expr { $sum_y / $loads }]
+  if { abs($centre_x - $x) + abs($centre_y - $y) > $reach } {
+    $inst setLocation $centre_x $centre_y
+    incr trunk_moves
+  }
+}
+if { $trunk_moves > 0 } {
+  detailed_placement
+}
+utl::info FLW 78 "$trunk_moves trunk buffers of the register tree moved to their loads' centroid"
+estimate_parasitics -placement
 set window $::env(CLOCK_PORT_WINDOW)
 
 # The tree builder balances the clock gates against the free registers by an
