@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
   set sum_x 0
   set sum_y 0
   set loads 0
-  foreach iterm [[$inst findITerm Y] getNet] getITerms] {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if { [$iterm getInst] != $inst && [[$iterm getMTerm] getIoType] == "INPUT" } {
       lassign [[$iterm getInst] getLocation] x y
       incr sum_x $x
