@@ -306,3 +306,89 @@ the west part (``table_entries.used[2]``, ``address_pending[*]``), whose
 clock arrives late through the detoured branch above, against launches
 from registers on the rest of the tree; the worst setup endpoints are the
 line state's valid and recency bits, launched from the west part.
+
+Sign-off
+========
+
+``make signoff SIGNOFF_ARGS=--record JOBS=12 FLOW_CORES=12`` followed the
+route in the pass's clone, with no earlier stage redone: the ECO stage
+(extraction and report only, its iterations at 0), fill, the final report,
+GDS, the project's own checks and ``signoff run`` (16 minutes). Own
+checks: XCHECK PASS; SCAN PASS (eight chains, 1,120 to 1,121 flops on clk
+and 103 on reg_clk, 1,441 shift cycles on the final netlist); utilization
+49.56% (7,292.0 of 14,713.3 um2) and SLVT 9.87% (4,714 of 47,746 cells),
+PASS. The command's verdict::
+
+   SIGNOFF FAIL emmet_fcc (not signed off): 18 passed; failed: rtl, power, ir, parasitics; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+rtl, power, ir and parasitics failed only on their pending rows, with
+nothing failing beneath them (``nothing fails under the pending row:
+remove the row``): the ``-nofsm`` synthesis and the one-vector pseudo-LRU
+bits pair every register, the M5 straps every 2.7 um hold the static drop
+to 1.11% (7.8 mV) on the worse rail, power came to 116.47 mW (99.80 mW in
+the macros), and the scan output buffers' names are found in the
+parasitics. Those rows are gone from ``signoff/pending``. The six open
+checks, from the command's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figures
+   * - routing
+     - 4,797 in the trace: end-of-line keep-out 1,693, shorts 1,615, metal
+       spacing 739, end-of-line spacing 345, cut spacing 324, cut shorts
+       56, rectangle-only 24, corner spacing 1; 0 of 49,211 nets open
+   * - drc
+     - 377 markers in 9 judged rules on 84 of 420 windows: M4.S.2 168,
+       M5.S.2 60, V4.S 38, V5.S 37, M4.S.1 22, M4.AUX.3 17, M6.S.2 16,
+       V6.S 13, M7.S.2 6
+   * - lvs
+     - 284 shorts traced in the GDS, VDD and VSS to signal nets among
+       them
+   * - slack
+     - setup func SS -315.8 ps (2,553 of 17,654 endpoints, -431.7 ns), TT
+       -47.1 ps, FF +101.5 ps; output setup -77.5 ps to ``scan_out[4]``;
+       hold -124.7, -165.7 and -191.9 ps at SS, TT and FF (100, 221 and
+       462 endpoints), the same in shift mode; shift setup +720.1 ps
+   * - clocks
+     - port skew 214.8 ps over 45.5 ps at 52 of 801 port registers (worst
+       ``table_entries.entry_open[20]``, 604.6 ps against a mean of
+       389.8 ps); clock slew over 60 ps at 1,491 of 7,960 pins at TT
+       (worst 216.1 ps)
+   * - electrical
+     - slew over 0.32 ns at 853 pins at SS (worst
+       ``scan_out_buffer_scan_out_4/A``, 0.726 ns), 379 at TT and 343 at
+       FF (worst ``clkbuf_leaf_0_clk_regs/A``, 0.668 ns at TT);
+       capacitance over 46.08 fF at one pin (``state.valid[33][3]``,
+       49.6 fF)
+
+Setup, hold, port skew and much of the clock slew trace to the one
+detoured branch of the register tree above; the scan output slew to the
+chains' last registers, which stand 140 to 226 um from their pins.
+
+The router's markers of iteration 8 (``5_route_drc.rpt``, 4,824) by 20 um
+squares of the layout, rows from the north::
+
+    200     0     0     0     0     0     0     0     0     0     0
+    180     0    11     0     0     0     9     0     0     0     0
+    160     0    16     0     0     0    10     0     0     0     0
+    140     0    16     1     1     4     6     0     0     0     0
+    120     0    20     0     0    13     2     0     0     0     0
+    100     0     6     0     1     3    92     0     0     0     0
+     80     0     4     9     0     8    14    13     0     8     0
+     60   178   147   537     0    28     0    26     0    23     0
+     40     0   373   694     0    12     0    13     0     8     0
+     20     0   407   699     0    41     0    25     0    25     0
+      0     0   526   115   665     7     0     4     0     4     0
+
+Most lie in the channel between banks 0 and 2 (x 37.5 to 47.6 um, split
+over the columns at 20 and 40 um), which carries both banks' read data
+pins, the first way pair, half of the record register and, at 0.78, part
+of the miss table; then in the south strip under banks 0, 2 and 4 and in
+the west part at y 60 to 80 um.
+
+.. image:: route_7.png
+
+The final database with the router's markers of iteration 8 in red.
+Orange are macros, blue scan flops, grey other cells, green the pins.
