@@ -386,3 +386,30 @@ did not reach.
      - 4,824
      - `-`
      - `-`
+   * - :doc:`route_7`
+     - sign-off (``make signoff``): SIGNOFF FAIL, 18 passed, 6 open
+     - -315.8
+     - -431.7
+     - -191.9
+     - 732
+     - 4,797 (signoff trace); 377 DRC markers
+     - 7,292
+     - 47,746
+   * - :doc:`route_8`
+     - route_7's placement; tree with the trunk buffers at their loads
+     - +1.39
+     - `-`
+     - +10.0
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+   * - :doc:`route_8`
+     - global route, on its own parasitics
+     - -233.8
+     - -28.4
+     - `-`
+     - 750
+     - `-`
+     - `-`
+     - `-`
