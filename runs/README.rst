@@ -402,8 +402,8 @@ did not reach.
      - +10.0
      - `-`
      - `-`
-     - `-`
-     - `-`
+     - 7,258
+     - 47,290
    * - :doc:`route_8`
      - global route, on its own parasitics
      - -233.8

@@ -57,6 +57,9 @@ Clock tree and global route
      - +1.39
      - +10.0 (2,014 endpoints before)
 
+After the repair: 47,290 cells, 7,258.0 um2, utilization 49.33%, SLVT
+10.06% (route_7: 47,746 cells, 7,292.0 um2).
+
 Registers arrive -56.3 to +35.3 ps from the mean at the slow corner
 (route_7: -57.1 to +34.5 ps).
 
