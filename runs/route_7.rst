@@ -392,3 +392,50 @@ the west part at y 60 to 80 um.
 
 The final database with the router's markers of iteration 8 in red.
 Orange are macros, blue scan flops, grey other cells, green the pins.
+
+Experiment G: the ECO stage with repair on the routed database
+--------------------------------------------------------------
+
+The flow's ECO stage (``flow/eco_route.tcl``) on a copy of this pass's
+routed database, with ``ECO_SETUP_ITERATIONS=300`` and
+``ECO_HOLD_ITERATIONS=1000`` on the command line and 4 threads, beside
+the sign-off run and route_8's detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+   * - before the ECO (extracted)
+     - -315.8
+     - -431.9
+     - -191.9
+   * - after the setup repair (1,759 cells resized, 1,271 of them by
+       threshold, 174 pin swaps)
+     - -33.7
+     - -1.0
+     - `-`
+   * - after the hold repair (65 cells resized, one buffer; 888 endpoints
+       before, ``RSZ-0064``)
+     - `-`
+     - `-`
+     - -173.1
+
+The repair ran past its bound of 300 moves (the build does not keep it)
+and took 1 h 4 min with the hold repair. The setup figures rest on the
+extracted wires for unchanged nets and the incremental global route for
+the changed ones. The hold repair could not reach the late-clocked
+registers of the west part. The legalization that follows, with every
+untouched cell locked, then stopped::
+
+   [INFO DPL-0034] Detailed placement failed on the following 13 instances:
+   [INFO DPL-0035]  fill.fill_entry\[3\]$_DFF_P_
+   ...
+   [ERROR DPL-0036] Detailed placement failed.
+
+13 upsized registers (the fill engine's entry index and the miss table's
+cancel bits) found no free site beside their locked neighbours. The ECO's
+detailed route therefore did not run, and the flow keeps the stage's
+iterations at 0.
