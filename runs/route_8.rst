@@ -80,3 +80,95 @@ Setup on the global route's parasitics is -233.8 ps, TNS -28.4 ns
 master, from ``fetch.select_flow_id`` to ``fetch.address``, with 69 ps
 between launch and capture clocks (430.6 and 361.3 ps) and the rest in the
 data path.
+
+Detailed routing
+================
+
+14 threads, iterations 0 to 8 (``DETAILED_ROUTE_END_ITERATION=8`` on the
+command line, as route_7), beside CI and experiment G of route_7 for its
+first hour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - elapsed (min)
+     - route_7's count
+   * - 0
+     - 51,972
+     - 13.6
+     - 51,719
+   * - 1
+     - 24,932
+     - 15.3
+     - 24,200
+   * - 2
+     - 24,231
+     - 13.0
+     - 23,640
+   * - 3
+     - 11,855
+     - 15.7
+     - 11,090
+   * - 4
+     - 8,875
+     - 12.8
+     - 8,121
+   * - 5
+     - 7,363
+     - 9.9
+     - 6,819
+   * - 6
+     - 6,506
+     - 7.3
+     - 6,124
+   * - 7
+     - 6,049
+     - 8.0
+     - 5,456
+   * - 8
+     - 5,500
+     - 10.1
+     - 4,824
+
+The step took 1 h 50 min (17 h of CPU), peak memory 24.7 GB, and left
+726,274 um of signal wire. The 5,500 violations after iteration 8::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    188      0    151      0     56      0     12      0
+   EOL                  0    107      0    126      0     96      0     57      0     26      0      4
+   Metal Spacing       31     89      0    244      0    338      0     50      0     28      0      6
+   Recheck              1     10      0      3      0      0      0      0      0      0      0      0
+   Rect Only            0      0      0      0      0     28      0      0      0      0      0      0
+   Short                0    396     25    318      9    689     11    110      6    256      1      2
+   eolKeepOut           0    450      0    433      0    669      0    312      0    150      0     12
+
+Routed timing
+-------------
+
+On the extracted wires (the ECO stage's report before any change,
+``eco_before.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route_7
+     - route_8
+   * - setup WNS (ps)
+     - -315.8
+     - -308.9
+   * - setup TNS (ns)
+     - -431.9
+     - -119.3
+   * - hold WNS (ps)
+     - -191.9
+     - -68.1
+
+The moved trunk took the total setup miss to 28% of route_7's and the
+worst hold miss to 35%. The worst setup endpoints are now the fetch
+master's address register (``fetch.address[58]``, from
+``fetch.select_flow_id``), whose miss is in its data path, and the worst
+hold endpoints are still miss-table registers (``entry_cancelled``,
+``used``) and the waiting list's write data.
