@@ -413,3 +413,13 @@ did not reach.
      - `-`
      - `-`
      - `-`
+   * - :doc:`route_8`
+     - detailed route (iterations 0 to 8) and sign-off (``make
+       signoff``): SIGNOFF FAIL, 18 passed, 6 open
+     - -308.9
+     - -118.8
+     - -68.1
+     - 750
+     - 5,500 (router); 5,482 (signoff trace); 421 DRC markers
+     - 7,258
+     - 47,290

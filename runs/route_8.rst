@@ -172,3 +172,92 @@ master's address register (``fetch.address[58]``, from
 ``fetch.select_flow_id``), whose miss is in its data path, and the worst
 hold endpoints are still miss-table registers (``entry_cancelled``,
 ``used``) and the waiting list's write data.
+
+Sign-off
+========
+
+``make signoff SIGNOFF_ARGS=--record JOBS=12 FLOW_CORES=12`` in the pass's
+clone after the route, no earlier stage redone (ECO stage with extraction
+and report only, fill, final report, GDS, own checks, ``signoff run`` of
+17 minutes). Own checks: XCHECK PASS, SCAN PASS, utilization 49.33% and
+SLVT 10.06%, PASS. The verdict::
+
+   SIGNOFF FAIL emmet_fcc (not signed off): 18 passed; failed: rtl, power, ir, parasitics; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clone's ``signoff/pending`` still held the rtl, power, ir and
+parasitics rows, which fail with nothing beneath them, as in route_7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - route_7
+     - route_8
+   * - setup func SS, TNS, endpoints
+     - -315.8 ps, -431.7 ns, 2,553
+     - -308.9 ps, -118.8 ns, 2,211
+   * - setup func TT
+     - -47.1 ps
+     - -34.1 ps
+   * - output setup to ``scan_out[4]``
+     - -77.5 ps
+     - -109.0 ps
+   * - hold SS / TT / FF
+     - -124.7 / -165.7 / -191.9 ps
+     - -20.8 / -47.3 / -68.1 ps
+   * - port skew at SS (limit 45.5 ps)
+     - 214.8 ps, 52 of 801
+     - 88.9 ps, 52 of 801
+   * - clock slew over 60 ps at TT
+     - 1,491 pins, worst 216.1 ps
+     - 1,506 pins, worst 195.6 ps
+   * - slew over 0.32 ns at SS
+     - 853 pins, worst 0.726 ns
+     - 922 pins, worst 0.858 ns (``_40818_/A``)
+   * - routing (signoff trace)
+     - 4,797
+     - 5,482
+   * - drc (judged markers, rules)
+     - 377, 9
+     - 421, 11
+   * - lvs shorts
+     - 284
+     - 278
+   * - power, IR drop (estimates)
+     - 116.47 mW, 1.11%
+     - 116.22 mW, 1.04%
+
+The worst setup path now lies in the fetch master's data path
+(``fetch.select_flow_id`` to ``fetch.address``) and is not a clock
+matter; the hold and port-skew misses that remain are on the miss
+table's registers. The router's markers by 20 um squares, rows from the
+north::
+
+      200     0     0     0     0     0     0     0     0     0     0
+      180     0     6     0     0     0     9     0     0     0     0
+      160     0    16     0     0     0    10     0     0     0     0
+      140     0    16     2     1     2     5     0     0     0     0
+      120     0    18     0     1     7     4     0     0     0     0
+      100     0     8     0     0     7    52     0     0     0     0
+       80     0     8     8     0    13     0    12     0     8     0
+       60   149   127   548     0    24     0    22     0    23     0
+       40     0   474  1282     0    15     0     7     0    14     0
+       20     0   470   640     0    31     0    22     0    17     0
+        0     0   674    40   693     7     0     4     0     4     0
+
+.. image:: route_8.png
+
+The final database with the router's markers of iteration 8 in red.
+Orange are macros, blue scan flops, grey other cells, green the pins.
+
+Left open
+=========
+
+- The channel between banks 0 and 2 and the strip under banks 0, 2 and
+  4 hold most of the routing violations in both passes.
+- The fetch master's address path misses setup by 308.9 ps on the
+  routed wires, 233.8 ps at the global route.
+- No slew repair follows the tree's second chain stitch (see
+  :doc:`route_7`).
+- The ECO stage's legalization with every untouched cell locked stopped
+  on upsized registers (route_7, experiment G).
