@@ -126,14 +126,27 @@ pin, inside the macro: on an M5 track if one passes there, else on a
 half-track, where the router's grid has no M5 line and the via can lead
 nowhere (DRT-0255). Each x is therefore the first at or east of the
 0.054 um site grid that puts an M5 track (0.012 um + n x 0.048 um) through
-the middle of that strip (``runs/route_3.rst``). Each y is the first at
-or north of the 0.27 um row grid that keeps every signal pin centre 3 nm
-or more off the lines of the global router's 0.57 um cells, along which
-the detailed router splits its work: an access via outside a macro, on a
-pin whose centre lay on such a line, lost its link to the pin and stopped
-the router's connectivity check (DRT-0206, ``runs/route_4.rst``). The pins
-stand on a 0.288 um pitch, so 3 nm is the most that holds for every pin.
-The floorplan check holds both rules (``access track``, ``gcell line``).
+the middle of that strip (``runs/route_3.rst``). Each y is the greatest
+at or south of the 0.27 um row grid that puts every signal pin centre on
+an M4 track (0.012 um + n x 0.048 um; the views' pins stand 0.012 um above
+multiples of 0.048 um), so that the router reaches each pin along its
+track. In run ``route_9`` the pins stood 3 to 21 nm off the tracks, and
+the router reached them through vias on the first M5 track beside the
+macro whose M4 enclosure reached 11 nm into the view's obstruction: about
+260 of the 569 violations after its last iteration. From there y steps
+down by 0.048 um until both halo edges stand at least 0.036 um off the
+rails: the core grid's M5 straps stop short of a halo, and a rail that
+reaches into it gets no via. In ``route_9`` the rail along the handle
+macro's halo (6 nm inside it) was fed from 31 um away and dropped 2.04%
+on VSS, the sign-off ir check's worst point. The global router's grid of
+0.57 um cells starts 3 nm above the die's origin (``ROUTE_GCELL_ORIGIN``),
+so that the pin centres, on multiples of 6 nm like the cell, stand at least
+3 nm off its lines, along which the detailed router splits its work: an
+access via outside a macro, on a pin whose centre lay on such a line, lost
+its link to the pin and stopped the router's connectivity check
+(DRT-0206, ``runs/route_4.rst``). The floorplan check holds these rules
+(``access track``, ``pin track``, ``halo rail``, ``gcell line``), each seen
+failing on ``tests/cases/floorplan_bad_macros_pins.def``.
 Instance names are matched to the roles below, and the way and half come
 from the instance names.
 
@@ -241,8 +254,8 @@ west, the last north pin stands 12.80 um from it.
 Power grid
 ==========
 
-M1 and M2 rails follow the rows at 0.54 um. M5 straps (0.12 um) and M6
-straps (0.288 um) have a 5.4 um pitch, and M7 straps of 0.544 um at a
+M1 and M2 rails follow the rows at 0.54 um. M5 straps (0.12 um) have a
+2.7 um pitch and M6 straps (0.288 um) a 5.4 um pitch, and M7 straps of 0.544 um at a
 10.8 um pitch are the supply pins of the block. Each fakeram carries its
 supply on M4 bars across its width, which M5 straps of a macro grid at
 2.7 um cross and join to the M6 straps. The M6 to M7 vias are pitched at

@@ -54,10 +54,15 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+# how far the macros' halo edges in y keep off the rails (flow/macros.tcl)
+export MACRO_HALO_RAIL_CLEARANCE = 0.036
 # The global router's cell (GCELLGRID STEP 570 in the detailed router's log),
-# and how far the macros keep their signal pin centres off its lines
-# (flow/macros.tcl, rule "gcell line" of scripts/check_floorplan.py)
+# the origin of its grid (x y), and how far the macros keep their signal pin
+# centres off its lines (flow/macros.tcl, rule "gcell line" of
+# scripts/check_floorplan.py). The macros' pins lie on M4 tracks, at
+# multiples of 6 nm like the cell, so the grid starts 3 nm up.
 export ROUTE_GCELL = 0.57
+export ROUTE_GCELL_ORIGIN = 0 0.003
 export MACRO_PIN_GCELL_CLEARANCE = 0.003
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
@@ -104,7 +109,13 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_cluster
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_PATH = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# Hold at the fast corner fell from +10.0 ps after the tree to -22.7 ps on
+# the extracted wires at the record macros' write data (run route_9), whose
+# clock arrives up to 63 ps after the registers' mean. The global route's
+# hold repair keeps 15 ps on its own parasitics; at 25 ps with the tree's
+# repair on the heavier wire model of run route_10a, 3,886 hold buffers did
+# not close it and the global route overflowed.
+export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 10
 export SETUP_REPAIR_ITERATIONS ?= 1000
 export HOLD_REPAIR_ITERATIONS ?= 3000
@@ -130,6 +141,19 @@ export MAX_ROUTING_LAYER = M7
 # outside the pin edges only turned them into shorts with it. The router
 # therefore stops after iteration 12.
 export DETAILED_ROUTE_END_ITERATION ?= 12
+# Repair on the global route's parasitics (flow/global_route.tcl): setup at
+# the slow corner, then hold at the fast corner. In run route_9 the worst
+# path lost 101 ps from the global route to the extraction: the extracted
+# resistance of its nets was a median 1.36 times, and their capacitance
+# 1.19 times, the platform's layer values over their routed length
+# (scripts/analysis/layer_rc_ratio.py), as the pins' access vias and the
+# dense routing's coupling are not in those values. The setup repair
+# therefore aims 50 ps above zero. The layer values scaled by those ratios,
+# at every stage (run route_10a), made the tree's leaf wires slower, its
+# hold repair put in 3,886 buffers without closing, and the global route
+# overflowed by 3,349.
+export GRT_REPAIR ?= 1
+export GRT_SETUP_MARGIN = 50
 # ECO stage
 # the ECO stage on the routed database (flow/eco_route.tcl), before the fill
 # cells: slew, capacitance and fanout, setup, then hold on the extracted wires

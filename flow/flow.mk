@@ -100,6 +100,12 @@ cts: place
 # through and shows in the detailed router's count
 GRT_ITERATIONS ?= 10
 
+# A setting of flow/config.mk, for the project's own steps that the flow's
+# makefile does not run: the value given to make if any, else the file's.
+config_value = $(or $($(1)),$(shell sed -n 's/^export $(1) *[?:]\{0,1\}= *//p' flow/config.mk))
+GRT_SETTINGS := ROUTE_GCELL_ORIGIN GRT_REPAIR GRT_SETUP_MARGIN TNS_END_PERCENT SETUP_REPAIR_ITERATIONS \
+	HOLD_SLACK_MARGIN HOLD_REPAIR_ITERATIONS
+
 # the global route alone, where a pass is judged before detailed routing
 grt: cts
 	@$(call stage_stamp,check,grt)
@@ -107,14 +113,14 @@ grt: cts
 		mkdir -p $(FLOW_LOGS) $(FLOW_WORK)/reports/asap7/emmet_fcc/$(REVISION) && \
 		RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_WORK)/reports/asap7/emmet_fcc/$(REVISION) \
 		THREADS=$(GRT_CORES) ITERATIONS=$(GRT_ITERATIONS) DONT_USE="$(FLOW_DONT_USE)" \
+		$(foreach name,$(GRT_SETTINGS),$(name)="$(call config_value,$(name))") \
 		openroad -exit -no_init flow/global_route.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1 || \
 		{ tail -20 $(FLOW_LOGS)/5_1_grt.log; exit 1; }; \
 	fi
 	@$(call stage_stamp,write,grt)
 
 ROUTE_GATE = flow/route_gate.sh $(FLOW_LOGS)/5_1_grt.log \
-	$(FLOW_WORK)/reports/asap7/emmet_fcc/$(REVISION)/5_1_grt_timing.rpt \
-	$(FLOW_LOGS)/4_1_cts.log $(FLOW_RESULTS)/clock_period.txt
+	$(FLOW_WORK)/reports/asap7/emmet_fcc/$(REVISION)/5_1_grt_timing.rpt $(FLOW_RESULTS)/clock_period.txt
 
 route: grt
 	$(ROUTE_GATE)
@@ -145,11 +151,12 @@ ROUTE_GATE_CASE := tests/cases/route_gate
 route-gate-cases:
 	@mkdir -p $(FLOW_WORK)/cases
 	@! flow/route_gate.sh $(ROUTE_GATE_CASE)/grt_overflow.log $(ROUTE_GATE_CASE)/grt_timing_short.rpt \
-		$(ROUTE_GATE_CASE)/cts_hold_met.log $(ROUTE_GATE_CASE)/clock_period.txt > $(FLOW_WORK)/cases/route_gate.log 2>&1
+		$(ROUTE_GATE_CASE)/clock_period.txt > $(FLOW_WORK)/cases/route_gate.log 2>&1
 	@grep -q "FAIL overflow 211" $(FLOW_WORK)/cases/route_gate.log
 	@grep -q "FAIL setup -66.1 ps below -45.45 ps" $(FLOW_WORK)/cases/route_gate.log
+	@grep -q "FAIL hold -3.2 ps" $(FLOW_WORK)/cases/route_gate.log
 	@! flow/route_gate.sh $(ROUTE_GATE_CASE)/grt_overflow.log $(ROUTE_GATE_CASE)/missing.rpt \
-		$(ROUTE_GATE_CASE)/cts_hold_met.log $(ROUTE_GATE_CASE)/clock_period.txt > $(FLOW_WORK)/cases/route_gate_missing.log 2>&1
+		$(ROUTE_GATE_CASE)/clock_period.txt > $(FLOW_WORK)/cases/route_gate_missing.log 2>&1
 	@grep -q "missing or unreadable" $(FLOW_WORK)/cases/route_gate_missing.log
 	@echo "route gate rejected tests/cases/route_gate as expected"
 
@@ -188,6 +195,19 @@ stamp-selftest:
 		{ cat $(STAMP_CASE)/missing.log; exit 1; }
 	@echo "stamp check stopped on tests/cases/stamp_missing_input.list as expected"
 
+	@flow/content_stamp.sh $(STAMP_CASE)/content.inputs flow/pdn.tcl SETTING=1 > /dev/null
+	@touch -d 2000-01-01 $(STAMP_CASE)/content.inputs
+	@flow/content_stamp.sh $(STAMP_CASE)/content.inputs flow/pdn.tcl SETTING=1 > /dev/null
+	@[ "$$(stat -c %Y $(STAMP_CASE)/content.inputs)" = "$$(date -d 2000-01-01 +%s)" ] || \
+		{ echo "content stamp rewritten on unchanged inputs"; exit 1; }
+	@flow/content_stamp.sh $(STAMP_CASE)/content.inputs flow/pdn.tcl SETTING=2 > /dev/null
+	@[ $(STAMP_CASE)/content.inputs -nt flow/pdn.tcl ] || { echo "content stamp kept after a change"; exit 1; }
+	@! flow/content_stamp.sh $(STAMP_CASE)/content.inputs $$(cat tests/cases/stamp_missing_input.list) \
+		> $(STAMP_CASE)/content_missing.log 2>&1 || { echo "a missing input passed the content stamp"; exit 1; }
+	@grep -q "missing or unreadable input flow/pin_outline.tcl" $(STAMP_CASE)/content_missing.log || \
+		{ cat $(STAMP_CASE)/content_missing.log; exit 1; }
+	@echo "content stamp kept, rewritten and stopped as expected"
+
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/asap7/emmet_fcc/$(REVISION) $(FLOW_LOGS) \
 		$(FLOW_WORK)/reports/asap7/emmet_fcc/$(REVISION) $(FLOW_WORK)/objects/asap7/emmet_fcc/$(REVISION)
@@ -200,6 +220,8 @@ FLOORPLAN_CASES := \
 	"--def tests/cases/floorplan_bad_macros_pins.def|orientation" \
 	"--def tests/cases/floorplan_bad_macros_pins.def|access track" \
 	"--def tests/cases/floorplan_bad_macros_pins.def|gcell line" \
+	"--def tests/cases/floorplan_bad_macros_pins.def|pin track" \
+	"--def tests/cases/floorplan_bad_macros_pins.def|halo rail" \
 	"--def tests/cases/floorplan_bad_macros_pins.def|north pin clearance" \
 	"--def tests/cases/floorplan_bad_macros_pins.def|pin side" \
 	"--config tests/cases/floorplan_settings_top_layer.mk $(PLACED_ODB)|routing layers"
@@ -227,13 +249,14 @@ CLOCK_CHECK = openroad -exit -no_init -no_splash scripts/check_clock.tcl
 .PHONY: check-clock clock-cases
 check-clock:
 	@mkdir -p $(FLOW_WORK)/clock
-	@for corner in SS TT FF; do \
+	@failed=; for corner in SS TT FF; do \
 		case $$corner in SS) spef=$(CLOCK_SPEF_SS);; TT) spef=$(CLOCK_SPEF_TT);; FF) spef=$(CLOCK_SPEF_FF);; esac; \
 		log=$(FLOW_WORK)/clock/check_clock_$$corner.log; \
 		ODB=$(CLOCK_ODB) SPEF=$$spef CORNER=$$corner $(CLOCK_CHECK) > $$log 2>&1; status=$$?; \
 		grep -E "^(clk at|PASS|FAIL|ERROR)" $$log; \
-		[ $$status -eq 0 ] || { echo "clock check failed at $$corner (status $$status, $$log)"; exit 1; }; \
-	done
+		[ $$status -eq 0 ] || { echo "clock check failed at $$corner (status $$status, $$log)"; failed="$$failed $$corner"; }; \
+	done; \
+	[ -z "$$failed" ] || { echo "clock check failed at:$$failed"; exit 1; }
 
 # the clock check must reject each case: status 1 with the figure that
 # misses, status 2 with the row that it cannot read

@@ -13,15 +13,23 @@ set results $::env(RESULTS)
 read_db $results/4_cts.odb
 set_thread_count $::env(THREADS)
 
-# libraries and constraints of the slow corner, for the scan repair before
-# the route and the timing after it
+# libraries of both corners: the setup repair after the global route is
+# judged at the slow corner and must keep hold at the fast one
 set lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-define_corners slow
+define_corners slow fast
 foreach vt {L R SL} {
   foreach f [glob $lib/asap7sc7p5t_*_${vt}VT_SS_nldm_2*.lib*] { read_liberty -corner slow $f }
+  # the fast corner's views as the platform lists them (not the later
+  # SIMPLE_RVT_FF_nldm_250407 beside them)
+  foreach f [glob $lib/asap7sc7p5t_*_${vt}VT_FF_nldm_2*.lib*] {
+    if { ![string match *_250407.* $f] } {
+      read_liberty -corner fast $f
+    }
+  }
 }
 foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
   read_liberty -corner slow $lib/$macro.lib
+  read_liberty -corner fast $lib/$macro.lib
 }
 set_dont_use $::env(DONT_USE)
 set ::clock_tree_built 1
@@ -57,8 +65,43 @@ utl::info FLW 85 "non-default rule taken off $ndr_nets nets"
 # The first full pass goes on to detailed routing with the overflow that
 # the extra iterations leave, so that the detailed router shows where the
 # layout is short of tracks.
-global_route -congestion_iterations $::env(ITERATIONS) -congestion_report_iter_step 5 \
+# The grid starts ROUTE_GCELL_ORIGIN from the die's origin, which keeps the
+# macros' pins off its lines (flow/macros.tcl).
+set gcell_origin [lmap value $::env(ROUTE_GCELL_ORIGIN) { expr { round($value * [[ord::get_db_block] getDbUnitsPerMicron]) } }]
+global_route -grid_origin $gcell_origin -congestion_iterations $::env(ITERATIONS) -congestion_report_iter_step 5 \
   -allow_congestion -verbose -congestion_report_file $::env(REPORTS)/congestion.rpt
+
+# Repair on the global route's parasitics, as far as the route gate judges:
+# slew and capacitance first, then setup at the slow corner with a margin
+# for the extraction (GRT_SETUP_MARGIN), then hold at the fast corner, each
+# followed by legalization and an incremental route of the nets it moved.
+# A full route of the repaired netlist then gives the guides and the final
+# overflow that the route gate reads. Without the repair, run route_9 went
+# to detailed routing with -42.0 ps here.
+proc grt_incremental { } {
+  global_route -start_incremental -allow_congestion
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+set_placement_padding -global -left 0 -right 0
+estimate_parasitics -global_routing
+utl::info FLW 111 "global route before repair: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+if { $::env(GRT_REPAIR) } {
+  repair_design -verbose
+  grt_incremental
+  repair_timing -setup -verbose -setup_margin $::env(GRT_SETUP_MARGIN) \
+    -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -skip_last_gasp
+  grt_incremental
+  repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_iterations $::env(HOLD_REPAIR_ITERATIONS) -max_buffer_percent 2
+  grt_incremental
+  check_placement
+  utl::info FLW 112 "global route after repair: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+  global_route -grid_origin $gcell_origin -congestion_iterations $::env(ITERATIONS) -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS)/congestion_repaired.rpt
+  estimate_parasitics -global_routing
+}
 
 write_guides $results/route.guide
 write_db $results/5_1_grt.odb
@@ -68,13 +111,15 @@ file copy -force $results/4_cts.sdc $results/5_1_grt.sdc
 # pass is judged before detailed routing: the routes' detours and layers
 # count here, which the placement estimate leaves out (run route_5's worst
 # net had 329 um of routed wire where the estimate had about half).
-estimate_parasitics -global_routing
 set report [open $::env(REPORTS)/5_1_grt_timing.rpt w]
 puts $report "setup at the slow corner on global-route parasitics"
 puts $report "wns [sta::format_time [sta::worst_slack_cmd max] 1] ps"
 puts $report "tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+puts $report "hold wns [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 close $report
 report_wns
 report_tns
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 \
+  >> $::env(REPORTS)/5_1_grt_timing.rpt
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 \
   >> $::env(REPORTS)/5_1_grt_timing.rpt

@@ -77,48 +77,98 @@ proc macros_on_access_track { inst x orientation } {
   return [outline_microns [expr { $dbu + (($offset - $centre) % $pitch) }]]
 }
 
+# Every fakeram signal pin centre lies 12 nm above a multiple of 48 nm from
+# the view's origin, the M4 pitch, and the M4 tracks lie 12 nm above
+# multiples of 48 nm from the die's origin. With the macro's y on a multiple
+# of the pitch every pin lies on an M4 track, and the router reaches it on
+# M4 along its track. Off the tracks (run route_9: the pins 3 to 21 nm off)
+# it reached each pin through a via on the first M5 track beside the macro
+# and jogged there: that via's M4 enclosure reaches 11 nm into the view's
+# M4 obstruction, about 260 of the 569 violations left after the router's
+# last iteration. This gives the greatest y, at or south of y, that puts
+# every signal pin centre on an M4 track.
+proc macros_on_pin_tracks { inst y } {
+  set block [ord::get_db_block]
+  set layer [[$block getTech] findLayer M4]
+  set ys [[$block findTrackGrid $layer] getGridY]
+  set offset [lindex $ys 0]
+  set pitch [expr { [lindex $ys 1] - $offset }]
+  set phases {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if { [$mterm getSigType] != "SIGNAL" && [$mterm getSigType] != "CLOCK" } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend phases [expr { (([$box yMin] + [$box yMax]) / 2) % $pitch }]
+      }
+    }
+  }
+  set phases [lsort -unique -integer $phases]
+  if { [llength $phases] != 1 } {
+    utl::error FLW 15 "[$inst getName]: signal pins on [llength $phases] phases of the M4 pitch"
+  }
+  set base [outline_dbu $y]
+  set y [expr { $base - ($base + [lindex $phases 0] - $offset) % $pitch }]
+  # Down in steps of the pitch until both halo edges stand clear of the
+  # rails: the core grid's M5 straps stop short of a macro's halo, so a rail
+  # that reaches into the halo gets no via from them. In run route_9 the
+  # rail along the handle macro's halo (6 nm inside it) was fed only from
+  # 31 um away and dropped 2.04% on VSS (the sign-off ir check's worst
+  # point), and the rail along the data row's halo 0.8%.
+  lassign [outline_core] core_xmin core_ymin
+  set row [outline_dbu [outline_row_height]]
+  set core_ymin [outline_dbu $core_ymin]
+  set halo [outline_dbu $::env(MACRO_ROWS_HALO_Y)]
+  set height [[$inst getMaster] getHeight]
+  set clearance [outline_dbu $::env(MACRO_HALO_RAIL_CLEARANCE)]
+  for { set step 0 } { $step < $row } { incr step } {
+    set clear 1
+    foreach edge [list [expr { $y - $halo }] [expr { $y + $height + $halo }]] {
+      set offset [expr { ($edge - $core_ymin) % $row }]
+      if { $offset < $clearance || $row - $offset < $clearance } {
+        set clear 0
+      }
+    }
+    if { $clear } {
+      return [outline_microns $y]
+    }
+    set y [expr { $y - $pitch }]
+  }
+  utl::error FLW 16 "[$inst getName]: no y on the M4 pin tracks keeps its halo edges off the rails"
+}
+
 # The detailed router splits the layout into workers along the global-route
-# cell lines (ROUTE_GCELL). An access via in the strip outside a macro, on a
-# pin whose centre lay exactly on such a line, lost its M4 link to the pin,
-# and the router's connectivity check stopped the step (DRT-0206, run
-# route_4). This gives the least y, at or north of y, that keeps every
-# signal pin centre at least MACRO_PIN_GCELL_CLEARANCE off those lines. The
-# pins stand on a 288 nm pitch and the cell is a multiple of 6 nm, so 3 nm
-# is the most that holds for every pin.
-proc macros_off_gcell_lines { inst y } {
-  set master [$inst getMaster]
+# cell lines (ROUTE_GCELL, from ROUTE_GCELL_ORIGIN). An access via in the
+# strip outside a macro, on a pin whose centre lay exactly on such a line,
+# lost its M4 link to the pin, and the router's connectivity check stopped
+# the step (DRT-0206, run route_4). The pin centres on M4 tracks are
+# multiples of 6 nm, and so is the cell, so the global route's grid starts
+# 3 nm above the die's origin (flow/global_route.tcl), which keeps every pin
+# centre MACRO_PIN_GCELL_CLEARANCE (3 nm) off the lines. This checks it.
+proc macros_check_gcell_lines { inst } {
   set step [outline_dbu $::env(ROUTE_GCELL)]
+  set origin [outline_dbu [lindex $::env(ROUTE_GCELL_ORIGIN) 1]]
   set clearance [outline_dbu $::env(MACRO_PIN_GCELL_CLEARANCE)]
-  set centres {}
-  foreach mterm [$master getMTerms] {
+  lassign [$inst getLocation] x y
+  foreach mterm [[$inst getMaster] getMTerms] {
     if { [$mterm getSigType] != "SIGNAL" } {
       continue
     }
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
-        lappend centres [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        set centre [expr { $y + ([$box yMin] + [$box yMax]) / 2 }]
+        set offset [expr { ($centre - $origin) % $step }]
+        if { $offset < $clearance || $step - $offset < $clearance } {
+          utl::error FLW 14 "[$inst getName]: pin [$mterm getName] lies [expr { min($offset, $step - $offset) }] nm from a global-route cell line"
+        }
       }
     }
   }
-  set base [outline_dbu $y]
-  for { set shift 0 } { $shift < $step } { incr shift } {
-    set clear 1
-    foreach centre $centres {
-      set offset [expr { ($base + $shift + $centre) % $step }]
-      if { $offset < $clearance || $step - $offset < $clearance } {
-        set clear 0
-        break
-      }
-    }
-    if { $clear } {
-      return [outline_microns [expr { $base + $shift }]]
-    }
-  }
-  utl::error FLW 14 "[$inst getName]: no y keeps its pins off the global-route cell lines"
 }
 
 # x up to the site grid and on to the access track, y down to the row grid
-# of the core and up off the global-route cell lines
+# of the core and on to the M4 pin tracks
 proc macros_place { inst x y orientation } {
   lassign [outline_core] core_xmin core_ymin
   set site [outline_site_width]
@@ -126,9 +176,10 @@ proc macros_place { inst x y orientation } {
   set x [expr { $core_xmin + ceil(($x - $core_xmin) / $site - 1e-6) * $site }]
   set x [macros_on_access_track $inst $x $orientation]
   set y [expr { $core_ymin + floor(($y - $core_ymin) / $row + 1e-6) * $row }]
-  set y [macros_off_gcell_lines $inst $y]
+  set y [macros_on_pin_tracks $inst $y]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+  macros_check_gcell_lines $inst
   return [list $x $y]
 }
 

@@ -29,33 +29,51 @@ NOTCH_ORFS = $(ORFS) FLOW_VARIANT=notch NUM_CORES=$(NOTCH_CORES)
 
 # The steps: outline, rows, taps, grid and pins; legalization of the
 # strip's cells; repair and the touched nets' wires; global and detailed
-# route and fill. Each writes its database, and a changed script reruns its
-# step and those after it.
-$(NOTCH_RESULTS)/notch_outline.odb: $(NOTCH_BASE)/6_final.odb $(NOTCH_OUTLINE_SCRIPTS)
+# route and fill. Each writes its database and reruns, with those after it,
+# when the content of its inputs changes: each step's inputs stamp
+# (flow/content_stamp.sh) is rewritten only then. The base counts by its
+# final stage's stamp, which changes only when that stage runs again (the
+# base's stage stamps touch its outputs whenever make checks them).
+NOTCH_STAMP = flow/content_stamp.sh $@
+.PHONY: notch-force
+notch-force:
+$(NOTCH_RESULTS)/outline.inputs: notch-force
+	@$(NOTCH_STAMP) $(NOTCH_BASE)/final.stamp $(NOTCH_OUTLINE_SCRIPTS) flow/config.mk NOTCH_CORES=$(NOTCH_CORES)
+$(NOTCH_RESULTS)/place.inputs: notch-force
+	@$(NOTCH_STAMP) flow/notch_place.tcl flow/notch_common.tcl NOTCH_MAX_DISPLACEMENT=$(NOTCH_MAX_DISPLACEMENT)
+$(NOTCH_RESULTS)/repair.inputs: notch-force
+	@$(NOTCH_STAMP) flow/notch.tcl flow/notch_common.tcl flow/eco_common.tcl \
+		NOTCH_SETUP_ITERATIONS=$(NOTCH_SETUP_ITERATIONS) NOTCH_GRT_ITERATIONS=$(NOTCH_GRT_ITERATIONS)
+$(NOTCH_RESULTS)/route.inputs: notch-force
+	@$(NOTCH_STAMP) flow/notch_route.tcl NOTCH_ROUTE_END_ITERATION=$(NOTCH_ROUTE_END_ITERATION) \
+		NOTCH_ROUTE_ATTEMPTS=$(NOTCH_ROUTE_ATTEMPTS)
+$(NOTCH_RESULTS)/final.inputs: notch-force
+	@$(NOTCH_STAMP) $(FINAL_HOOKS) FINAL_CORES=$(FINAL_CORES)
+
+$(NOTCH_RESULTS)/notch_outline.odb: $(NOTCH_RESULTS)/outline.inputs | $(NOTCH_BASE)/6_final.odb
 	@mkdir -p $(NOTCH_LOGS)
 	$(NOTCH_ORFS) BASE_RESULTS=$(NOTCH_BASE) RUN_SCRIPT=$(CURDIR)/flow/notch_outline.tcl \
 		RUN_LOG_NAME_STEM=6_0_notch_outline run
 	@test -s $@ || { echo "the revision's outline step wrote no $@"; exit 1; }
 
-$(NOTCH_RESULTS)/notch_place.odb: $(NOTCH_RESULTS)/notch_outline.odb flow/notch_place.tcl flow/notch_common.tcl
+$(NOTCH_RESULTS)/notch_place.odb: $(NOTCH_RESULTS)/notch_outline.odb $(NOTCH_RESULTS)/place.inputs
 	$(NOTCH_ORFS) RUN_SCRIPT=$(CURDIR)/flow/notch_place.tcl RUN_LOG_NAME_STEM=6_0_notch_place \
 		NOTCH_MAX_DISPLACEMENT=$(NOTCH_MAX_DISPLACEMENT) run
 	@test -s $@ || { echo "the revision's legalization step wrote no $@"; exit 1; }
 
-$(NOTCH_RESULTS)/notch_repaired.odb: $(NOTCH_RESULTS)/notch_place.odb flow/notch.tcl flow/notch_common.tcl \
-		flow/eco_common.tcl
+$(NOTCH_RESULTS)/notch_repaired.odb: $(NOTCH_RESULTS)/notch_place.odb $(NOTCH_RESULTS)/repair.inputs
 	$(NOTCH_ORFS) RUN_SCRIPT=$(CURDIR)/flow/notch.tcl RUN_LOG_NAME_STEM=6_0_notch_repair \
 		NOTCH_MAX_DISPLACEMENT=$(NOTCH_MAX_DISPLACEMENT) \
 		NOTCH_SETUP_ITERATIONS=$(NOTCH_SETUP_ITERATIONS) NOTCH_GRT_ITERATIONS=$(NOTCH_GRT_ITERATIONS) run
 	@test -s $@ || { echo "the revision's repair step wrote no $@"; exit 1; }
 
-$(NOTCH_RESULTS)/6_1_fill.odb: $(NOTCH_RESULTS)/notch_repaired.odb flow/notch_route.tcl
+$(NOTCH_RESULTS)/6_1_fill.odb: $(NOTCH_RESULTS)/notch_repaired.odb $(NOTCH_RESULTS)/route.inputs
 	$(NOTCH_ORFS) RUN_SCRIPT=$(CURDIR)/flow/notch_route.tcl RUN_LOG_NAME_STEM=6_0_notch_route \
 		NOTCH_ROUTE_END_ITERATION=$(NOTCH_ROUTE_END_ITERATION) NOTCH_ROUTE_ATTEMPTS=$(NOTCH_ROUTE_ATTEMPTS) run
 	@test -s $@ || { echo "the revision's route step wrote no $@"; exit 1; }
 
 # the flow's final report (extraction, 6_final.*) and the GDS on the revision
-$(NOTCH_ODB): $(NOTCH_RESULTS)/6_1_fill.odb
+$(NOTCH_ODB): $(NOTCH_RESULTS)/6_1_fill.odb $(NOTCH_RESULTS)/final.inputs
 	$(NOTCH_ORFS) do-6_final.sdc do-6_report
 	$(NOTCH_ORFS) do-gds
 

@@ -1,7 +1,8 @@
 #!/bin/bash
-# usage: flow/route_gate.sh GRT_LOG GRT_TIMING_REPORT CTS_LOG CLOCK_PERIOD_FILE
-# Detailed routing starts only from a global route with no overflow, setup
-# on its parasitics within 5% of the period, and hold met after the tree.
+# usage: flow/route_gate.sh GRT_LOG GRT_TIMING_REPORT CLOCK_PERIOD_FILE
+# Detailed routing starts only from a global route with no overflow, and
+# setup within 5% of the period and hold met on its parasitics after its
+# repair (the report's wns and hold wns lines).
 set -euo pipefail
 
 fail() {
@@ -9,23 +10,23 @@ fail() {
   exit 1
 }
 
-[[ $# -eq 4 ]] || fail "usage: $0 GRT_LOG GRT_TIMING_REPORT CTS_LOG CLOCK_PERIOD_FILE"
+[[ $# -eq 3 ]] || fail "usage: $0 GRT_LOG GRT_TIMING_REPORT CLOCK_PERIOD_FILE"
 for file in "$@"; do
   [[ -r $file ]] || fail "missing or unreadable $file"
 done
 
 overflow=$(awk '$1 == "Total" && NF == 9 { value = $NF } END { print value }' "$1")
 setup=$(awk '$1 == "wns" && $3 == "ps" { value = $2 } END { print value }' "$2")
-hold=$(awk '/^worst slack min/ { value = $4 } END { print value }' "$3")
-period=$(tr -d '[:space:]' < "$4")
+hold=$(awk '$1 == "hold" && $2 == "wns" && $4 == "ps" { value = $3 } END { print value }' "$2")
+period=$(tr -d '[:space:]' < "$3")
 number='^-?[0-9]+(\.[0-9]+)?$'
 [[ $overflow =~ ^[0-9]+$ ]] || fail "no overflow total in $1"
 [[ $setup =~ $number ]] || fail "no setup slack in $2"
-[[ $hold =~ $number ]] || fail "no hold slack in $3"
-[[ $period =~ $number ]] || fail "no clock period in $4"
+[[ $hold =~ $number ]] || fail "no hold slack in $2"
+[[ $period =~ $number ]] || fail "no clock period in $3"
 
 bar=$(awk -v period="$period" 'BEGIN { printf "%.2f", -0.05 * period }')
-echo "route gate: overflow $overflow, setup $setup ps (bar $bar ps), hold after the tree $hold ps"
+echo "route gate: overflow $overflow, setup $setup ps (bar $bar ps), hold $hold ps"
 faults=0
 [[ $overflow -eq 0 ]] || { echo "route gate: FAIL overflow $overflow"; faults=1; }
 awk -v slack="$setup" -v bar="$bar" 'BEGIN { exit !(slack >= bar) }' || { echo "route gate: FAIL setup $setup ps below $bar ps"; faults=1; }

@@ -173,13 +173,42 @@ def access_strip_centre(inst):
 
 def gcell_lines(block, settings):
     """Origin and step of the global-route cell lines in y: the layout's own
-    grid once global routing has made one, else ROUTE_GCELL from origin 0."""
+    grid once global routing has made one, else ROUTE_GCELL from the y of
+    ROUTE_GCELL_ORIGIN."""
     grid = block.getGCellGrid()
     ys = grid.getGridY() if grid else []
-    if len(ys) >= 2:
-        return ys[0], ys[1] - ys[0], "the layout's gcell grid"
+    if len(ys) >= 3:
+        step = ys[-1] - ys[-2]
+        return ys[-1] % step, step, "the layout's gcell grid"
     dbu = block.getDbUnitsPerMicron()
-    return 0, round(float(settings["ROUTE_GCELL"]) * dbu), "ROUTE_GCELL"
+    origin = round(float(settings["ROUTE_GCELL_ORIGIN"].split()[1]) * dbu)
+    return origin, round(float(settings["ROUTE_GCELL"]) * dbu), "ROUTE_GCELL"
+
+
+def m4_tracks(block):
+    """Offset and pitch of the horizontal M4 tracks, or None."""
+    layer = block.getTech().findLayer("M4")
+    grid = block.findTrackGrid(layer) if layer else None
+    ys = grid.getGridY() if grid else []
+    if len(ys) < 2:
+        return None
+    return ys[0], ys[1] - ys[0]
+
+
+def pins_off_m4_tracks(inst, tracks):
+    """Signal pin centres of a macro off the M4 tracks: the router reached
+    such pins through vias beside the macro whose M4 reached into the view's
+    obstruction (run route_9)."""
+    offset, pitch = tracks
+    off = []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() not in ("SIGNAL", "CLOCK"):
+            continue
+        box = iterm.getBBox()
+        centre = (box.yMin() + box.yMax()) // 2
+        if (centre - offset) % pitch:
+            off.append((iterm.getMTerm().getName(), centre))
+    return off
 
 
 def pins_near_gcell_lines(inst, lines, clearance):
@@ -211,8 +240,14 @@ def check_macros(block, settings, box, corner, report):
     cx, cy = corner
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     tracks = m5_tracks(block)
+    m4 = m4_tracks(block)
     lines = gcell_lines(block, settings)
     clearance = round(float(settings["MACRO_PIN_GCELL_CLEARANCE"]) * dbu)
+    halo_y = round(float(settings["MACRO_ROWS_HALO_Y"]) * dbu)
+    rail_clearance = round(float(settings["MACRO_HALO_RAIL_CLEARANCE"]) * dbu)
+    rows = list(block.getRows())
+    rail_origin = min(row.getOrigin()[1] for row in rows) if rows else None
+    rail_step = rows[0].getSite().getHeight() if rows else None
     if len(macros) != 16:
         report.fail("macros", f"{len(macros)} macros, expected 16")
     boxes = []
@@ -254,6 +289,28 @@ def check_macros(block, settings, box, corner, report):
                         f"x {centre / dbu:.3f} um, off the M5 tracks "
                         f"({tracks[0] / dbu:g} + n * {tracks[1] / dbu:g} um)")
             faults += 1
+        if m4 is None:
+            report.fail("pin track", "the layout has no M4 track grid")
+            faults += 1
+        else:
+            off = pins_off_m4_tracks(inst, m4)
+            if off:
+                pin, centre = off[0]
+                report.fail("pin track", f"{name} has {len(off)} signal pin centres off the M4 tracks "
+                            f"({m4[0] / dbu:g} + n * {m4[1] / dbu:g} um), first {pin} at y {centre / dbu:.3f} um")
+                faults += 1
+        if rail_origin is None:
+            report.fail("halo rail", "the layout has no rows")
+            faults += 1
+        else:
+            for edge in (edges[1] - halo_y, edges[3] + halo_y):
+                offset = (edge - rail_origin) % rail_step
+                if min(offset, rail_step - offset) < rail_clearance:
+                    report.fail("halo rail", f"{name} has a halo edge at y {edge / dbu:.3f} um, "
+                                f"{min(offset, rail_step - offset) / dbu * 1000:g} nm from a rail "
+                                f"(at least {rail_clearance / dbu * 1000:g} nm: the straps stop short "
+                                f"of the halo, and a rail that reaches into it gets no via)")
+                    faults += 1
         near = pins_near_gcell_lines(inst, lines, clearance)
         if near:
             pin, centre = near[0]
@@ -268,8 +325,8 @@ def check_macros(block, settings, box, corner, report):
                 faults += 1
         boxes.append((name, edges))
     if not faults:
-        report.note("macros", f"{len(macros)} macros R0 or MY, on grid, access strips on M5 tracks, pins off the "
-                    f"gcell lines ({lines[2]}), clear of the "
+        report.note("macros", f"{len(macros)} macros R0 or MY, on grid, access strips on M5 tracks, pins on M4 tracks "
+                    f"and off the gcell lines ({lines[2]}), halo edges off the rails, clear of the "
                     f"{strip / dbu:g} um strip")
 
 
