@@ -109,13 +109,10 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_cluster
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_PATH = $(SDC_FILE)
-# Hold at the fast corner fell from +10.0 ps after the tree to -22.7 ps on
-# the extracted wires at the record macros' write data (run route_9), whose
-# clock arrives up to 63 ps after the registers' mean. The global route's
-# hold repair keeps 15 ps on its own parasitics; at 25 ps with the tree's
-# repair on the heavier wire model of run route_10a, 3,886 hold buffers did
-# not close it and the global route overflowed.
-export HOLD_SLACK_MARGIN = 15
+# The tree's hold repair keeps 10 ps. At 15 ps (run route_10b) it reached
+# its bound of 8% of the instances in buffers (4,002; RSZ-0060) with one
+# scan input 5.8 ps short, against 1,557 buffers at 10 ps in run route_9.
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 10
 export SETUP_REPAIR_ITERATIONS ?= 1000
 export HOLD_REPAIR_ITERATIONS ?= 3000
@@ -152,8 +149,14 @@ export DETAILED_ROUTE_END_ITERATION ?= 12
 # at every stage (run route_10a), made the tree's leaf wires slower, its
 # hold repair put in 3,886 buffers without closing, and the global route
 # overflowed by 3,349.
+# Hold at the fast corner fell from +10.0 ps after the tree to -22.7 ps on
+# the extracted wires at the record macros' write data (run route_9), whose
+# clock arrives up to 63 ps after the registers' mean: the global route's
+# hold repair keeps GRT_HOLD_MARGIN on its own parasitics, with its buffers
+# bounded at 2% of the instances.
 export GRT_REPAIR ?= 1
 export GRT_SETUP_MARGIN = 50
+export GRT_HOLD_MARGIN = 15
 # ECO stage
 # the ECO stage on the routed database (flow/eco_route.tcl), before the fill
 # cells: slew, capacitance and fanout, setup, then hold on the extracted wires

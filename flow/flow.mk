@@ -103,8 +103,8 @@ GRT_ITERATIONS ?= 10
 # A setting of flow/config.mk, for the project's own steps that the flow's
 # makefile does not run: the value given to make if any, else the file's.
 config_value = $(or $($(1)),$(shell sed -n 's/^export $(1) *[?:]\{0,1\}= *//p' flow/config.mk))
-GRT_SETTINGS := ROUTE_GCELL_ORIGIN GRT_REPAIR GRT_SETUP_MARGIN TNS_END_PERCENT SETUP_REPAIR_ITERATIONS \
-	HOLD_SLACK_MARGIN HOLD_REPAIR_ITERATIONS
+GRT_SETTINGS := ROUTE_GCELL_ORIGIN GRT_REPAIR GRT_SETUP_MARGIN GRT_HOLD_MARGIN TNS_END_PERCENT \
+	SETUP_REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS
 
 # the global route alone, where a pass is judged before detailed routing
 grt: cts

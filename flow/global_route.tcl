@@ -93,8 +93,15 @@ if { $::env(GRT_REPAIR) } {
   repair_timing -setup -verbose -setup_margin $::env(GRT_SETUP_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -skip_last_gasp
   grt_incremental
-  repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -max_iterations $::env(HOLD_REPAIR_ITERATIONS) -max_buffer_percent 2
+  # Its bound on buffers ends the repair with RSZ-0060; the route gate then
+  # judges the hold that it left.
+  if { [catch { repair_timing -hold -verbose -hold_margin $::env(GRT_HOLD_MARGIN) \
+      -max_iterations $::env(HOLD_REPAIR_ITERATIONS) -max_buffer_percent 2 } error] } {
+    if { ![string match *RSZ-0060* $error] } {
+      error $error
+    }
+    utl::warn FLW 113 "hold repair stopped at its bound on buffers: $error"
+  }
   grt_incremental
   check_placement
   utl::info FLW 112 "global route after repair: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
