@@ -157,6 +157,7 @@ export DETAILED_ROUTE_END_ITERATION ?= 12
 export GRT_REPAIR ?= 1
 export GRT_SETUP_MARGIN = 50
 export GRT_HOLD_MARGIN = 15
+export GRT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # ECO stage
 # the ECO stage on the routed database (flow/eco_route.tcl), before the fill
 # cells: slew, capacitance and fanout, setup, then hold on the extracted wires

@@ -42,7 +42,7 @@ PLACE_HOOKS := flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_common.
 	flow/check_timing_setup.tcl flow/check_supply.tcl
 CTS_HOOKS := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tcl flow/scan_enable.sdc \
 	flow/scan_restitch.tcl flow/scan_common.tcl
-ROUTE_HOOKS := flow/global_route.tcl flow/notch_blockage.tcl flow/scan_repair.tcl
+ROUTE_HOOKS := flow/global_route.tcl flow/notch_blockage.tcl flow/scan_repair.tcl flow/hold_mend.tcl
 ECO_HOOKS := flow/eco_route.tcl flow/eco_common.tcl
 FINAL_HOOKS := flow/final_report_pre.tcl flow/final_report_post.tcl
 
@@ -98,12 +98,14 @@ cts: place
 # global routing by the project's own step (flow/global_route.tcl), then the
 # flow's detailed routing; the global route's remaining overflow is allowed
 # through and shows in the detailed router's count
-GRT_ITERATIONS ?= 10
+# 50 extra iterations: with 10, the global route of run route_10b ended
+# with 127 of overflow at the inner corner, and with 50 with none
+GRT_ITERATIONS ?= 50
 
 # A setting of flow/config.mk, for the project's own steps that the flow's
 # makefile does not run: the value given to make if any, else the file's.
 config_value = $(or $($(1)),$(shell sed -n 's/^export $(1) *[?:]\{0,1\}= *//p' flow/config.mk))
-GRT_SETTINGS := ROUTE_GCELL_ORIGIN GRT_REPAIR GRT_SETUP_MARGIN GRT_HOLD_MARGIN TNS_END_PERCENT \
+GRT_SETTINGS := ROUTE_GCELL_ORIGIN GRT_REPAIR GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_HOLD_BUFFER TNS_END_PERCENT \
 	SETUP_REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS
 
 # the global route alone, where a pass is judged before detailed routing
@@ -155,6 +157,7 @@ route-gate-cases:
 	@grep -q "FAIL overflow 211" $(FLOW_WORK)/cases/route_gate.log
 	@grep -q "FAIL setup -66.1 ps below -45.45 ps" $(FLOW_WORK)/cases/route_gate.log
 	@grep -q "FAIL hold -3.2 ps" $(FLOW_WORK)/cases/route_gate.log
+	@grep -q "FAIL 1 global routes ended with overflow" $(FLOW_WORK)/cases/route_gate.log
 	@! flow/route_gate.sh $(ROUTE_GATE_CASE)/grt_overflow.log $(ROUTE_GATE_CASE)/missing.rpt \
 		$(ROUTE_GATE_CASE)/clock_period.txt > $(FLOW_WORK)/cases/route_gate_missing.log 2>&1
 	@grep -q "missing or unreadable" $(FLOW_WORK)/cases/route_gate_missing.log

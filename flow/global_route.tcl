@@ -73,10 +73,12 @@ global_route -grid_origin $gcell_origin -congestion_iterations $::env(ITERATIONS
 
 # Repair on the global route's parasitics, as far as the route gate judges:
 # slew and capacitance first, then setup at the slow corner with a margin
-# for the extraction (GRT_SETUP_MARGIN), then hold at the fast corner, each
-# followed by legalization and an incremental route of the nets it moved.
-# A full route of the repaired netlist then gives the guides and the final
-# overflow that the route gate reads. Without the repair, run route_9 went
+# for the extraction (GRT_SETUP_MARGIN), then hold at the fast corner
+# (GRT_HOLD_MARGIN), each followed by legalization and an incremental route
+# of the nets it moved.
+# An incremental route that ends with overflow says so (GRT-0115), which the
+# route gate reads; a full route of the repaired netlist instead moved the
+# worst slack by 36 ps (run route_10b). Without the repair, run route_9 went
 # to detailed routing with -42.0 ps here.
 proc grt_incremental { } {
   global_route -start_incremental -allow_congestion
@@ -93,21 +95,24 @@ if { $::env(GRT_REPAIR) } {
   repair_timing -setup -verbose -setup_margin $::env(GRT_SETUP_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -skip_last_gasp
   grt_incremental
-  # Its bound on buffers ends the repair with RSZ-0060; the route gate then
-  # judges the hold that it left.
-  if { [catch { repair_timing -hold -verbose -hold_margin $::env(GRT_HOLD_MARGIN) \
-      -max_iterations $::env(HOLD_REPAIR_ITERATIONS) -max_buffer_percent 2 } error] } {
-    if { ![string match *RSZ-0060* $error] } {
-      error $error
+  # Hold in rounds of one buffer before each endpoint short of the margin
+  # (flow/hold_mend.tcl): repair_timing -hold stayed on one scan input
+  # (-7.0 ps) for over 1,100 iterations while it buffered endpoints within
+  # the margin (run route_10b).
+  source $flow/hold_mend.tcl
+  for { set round 1 } { $round <= 8 } { incr round } {
+    global_route -start_incremental -allow_congestion
+    set mended [hold_mend $::env(GRT_HOLD_MARGIN) $::env(GRT_HOLD_BUFFER)]
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    utl::info FLW 115 "hold mend round $round: hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+    if { $mended == 0 } {
+      break
     }
-    utl::warn FLW 113 "hold repair stopped at its bound on buffers: $error"
   }
-  grt_incremental
   check_placement
   utl::info FLW 112 "global route after repair: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
-  global_route -grid_origin $gcell_origin -congestion_iterations $::env(ITERATIONS) -allow_congestion -verbose \
-    -congestion_report_file $::env(REPORTS)/congestion_repaired.rpt
-  estimate_parasitics -global_routing
 }
 
 write_guides $results/route.guide

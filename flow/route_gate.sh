@@ -16,6 +16,9 @@ for file in "$@"; do
 done
 
 overflow=$(awk '$1 == "Total" && NF == 9 { value = $NF } END { print value }' "$1")
+# the repair's incremental routes print no table, only GRT-0115 when they
+# end with overflow
+congested=$(grep -c "GRT-0115" "$1" || true)
 setup=$(awk '$1 == "wns" && $3 == "ps" { value = $2 } END { print value }' "$2")
 hold=$(awk '$1 == "hold" && $2 == "wns" && $4 == "ps" { value = $3 } END { print value }' "$2")
 period=$(tr -d '[:space:]' < "$3")
@@ -26,9 +29,10 @@ number='^-?[0-9]+(\.[0-9]+)?$'
 [[ $period =~ $number ]] || fail "no clock period in $3"
 
 bar=$(awk -v period="$period" 'BEGIN { printf "%.2f", -0.05 * period }')
-echo "route gate: overflow $overflow, setup $setup ps (bar $bar ps), hold $hold ps"
+echo "route gate: overflow $overflow, $congested routes ended congested, setup $setup ps (bar $bar ps), hold $hold ps"
 faults=0
 [[ $overflow -eq 0 ]] || { echo "route gate: FAIL overflow $overflow"; faults=1; }
+[[ $congested -eq 0 ]] || { echo "route gate: FAIL $congested global routes ended with overflow (GRT-0115)"; faults=1; }
 awk -v slack="$setup" -v bar="$bar" 'BEGIN { exit !(slack >= bar) }' || { echo "route gate: FAIL setup $setup ps below $bar ps"; faults=1; }
 awk -v slack="$hold" 'BEGIN { exit !(slack >= 0) }' || { echo "route gate: FAIL hold $hold ps"; faults=1; }
 [[ $faults -eq 0 ]] || exit 1
