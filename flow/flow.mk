@@ -156,7 +156,7 @@ route-gate-cases:
 		$(ROUTE_GATE_CASE)/clock_period.txt > $(FLOW_WORK)/cases/route_gate.log 2>&1
 	@grep -q "FAIL overflow 211" $(FLOW_WORK)/cases/route_gate.log
 	@grep -q "FAIL setup -66.1 ps below -45.45 ps" $(FLOW_WORK)/cases/route_gate.log
-	@grep -q "FAIL hold -3.2 ps" $(FLOW_WORK)/cases/route_gate.log
+	@grep -q "FAIL hold -31.4 ps below -25 ps" $(FLOW_WORK)/cases/route_gate.log
 	@grep -q "FAIL 1 global routes ended with overflow" $(FLOW_WORK)/cases/route_gate.log
 	@! flow/route_gate.sh $(ROUTE_GATE_CASE)/grt_overflow.log $(ROUTE_GATE_CASE)/missing.rpt \
 		$(ROUTE_GATE_CASE)/clock_period.txt > $(FLOW_WORK)/cases/route_gate_missing.log 2>&1

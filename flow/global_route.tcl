@@ -100,7 +100,7 @@ if { $::env(GRT_REPAIR) } {
   # (-7.0 ps) for over 1,100 iterations while it buffered endpoints within
   # the margin (run route_10b).
   source $flow/hold_mend.tcl
-  for { set round 1 } { $round <= 8 } { incr round } {
+  for { set round 1 } { $round <= 12 } { incr round } {
     global_route -start_incremental -allow_congestion
     set mended [hold_mend $::env(GRT_HOLD_MARGIN) $::env(GRT_HOLD_BUFFER)]
     detailed_placement

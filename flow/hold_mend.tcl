@@ -2,11 +2,14 @@
 # route_10b's global route it inserted 4 buffers and stopped with scan
 # inputs 13.2 ps short at the fast corner, though their setup had room.
 # One round puts a buffer before every endpoint still short of the margin
-# whose setup slack keeps room for it (60 ps), and returns how many it put
-# in; the caller legalizes, routes and times again between rounds.
+# whose setup slack keeps room for it, and returns how many it put in; the
+# caller legalizes, routes and times again between rounds. The room is the
+# buffer's delay at the slow corner (about 25 ps for BUFx2) and 10 ps: with
+# 60 ps, 13 of the record and data macros' write data inputs stayed up to
+# 14.2 ps short of hold (run route_10b).
 #   hold_mend margin_ps buffer_cell
 proc hold_mend { margin cell } {
-  set setup_room 60
+  set setup_room 35
   # the paths go stale once timing is updated, so their pins come first
   set names {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \

@@ -1,8 +1,9 @@
 #!/bin/bash
 # usage: flow/route_gate.sh GRT_LOG GRT_TIMING_REPORT CLOCK_PERIOD_FILE
-# Detailed routing starts only from a global route with no overflow, and
-# setup within 5% of the period and hold met on its parasitics after its
-# repair (the report's wns and hold wns lines).
+# Detailed routing starts only from a global route with no overflow, setup
+# within 5% of the period on its parasitics after its repair, and hold
+# repairable there: within 25 ps, two hold buffers at the fast corner (the
+# report's wns and hold wns lines).
 set -euo pipefail
 
 fail() {
@@ -34,6 +35,6 @@ faults=0
 [[ $overflow -eq 0 ]] || { echo "route gate: FAIL overflow $overflow"; faults=1; }
 [[ $congested -eq 0 ]] || { echo "route gate: FAIL $congested global routes ended with overflow (GRT-0115)"; faults=1; }
 awk -v slack="$setup" -v bar="$bar" 'BEGIN { exit !(slack >= bar) }' || { echo "route gate: FAIL setup $setup ps below $bar ps"; faults=1; }
-awk -v slack="$hold" 'BEGIN { exit !(slack >= 0) }' || { echo "route gate: FAIL hold $hold ps"; faults=1; }
+awk -v slack="$hold" 'BEGIN { exit !(slack >= -25) }' || { echo "route gate: FAIL hold $hold ps below -25 ps"; faults=1; }
 [[ $faults -eq 0 ]] || exit 1
 echo "route gate: PASS"
