@@ -82,9 +82,28 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 
-# new and resized cells take their places, the rest stays
+# New and resized cells take their places, the rest stays. On route_9's
+# base 46 line-state registers and buffers found no free site so
+# (DPL-0036), so the untouched cells within a growing window around the
+# changed ones may move as well.
 set changed [eco_touched $before]
-notch_legalize $changed
+set placed 0
+foreach window {0 2 5 10} {
+  set locked [eco_lock_outside $changed $window]
+  set failed [catch { log_cmd detailed_placement -max_displacement $::env(NOTCH_MAX_DISPLACEMENT) } message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if { !$failed } {
+    set placed 1
+    break
+  }
+  utl::warn FLW 137 "notch repair legalization within $window um of the changed cells failed: $message"
+}
+if { !$placed } {
+  utl::error FLW 138 "notch repair legalization failed within 10 um of the changed cells"
+}
+check_placement -verbose
 log_cmd estimate_parasitics -placement
 notch_report "after the repair" $reports/notch_repaired.rpt
 

@@ -469,3 +469,22 @@ did not reach.
      - 9,417 (router)
      - `-`
      - `-`
+   * - :doc:`route_10a`
+     - global route, wire model scaled to the extraction (trial, stopped)
+     - -436.7
+     - `-`
+     - -212.5
+     - 3,349
+     - `-`
+     - `-`
+     - 51,134
+   * - :doc:`route_10b`
+     - global route, its repair (probe): hold repair stuck, overflow 127 at
+       10 extra iterations, 0 at 50
+     - -13.2
+     - `-`
+     - -13.2
+     - 0 (50 iterations)
+     - `-`
+     - `-`
+     - `-`
