@@ -479,12 +479,12 @@ did not reach.
      - `-`
      - 51,134
    * - :doc:`route_10b`
-     - global route, its repair (probe): hold repair stuck, overflow 127 at
-       10 extra iterations, 0 at 50
+     - global route with 10 extra iterations and its repair (probe); with
+       50 iterations no overflow
      - -13.2
      - `-`
      - -13.2
-     - 0 (50 iterations)
+     - 127
      - `-`
      - `-`
      - `-`
