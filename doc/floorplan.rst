@@ -138,15 +138,25 @@ down by 0.048 um until both halo edges stand at least 0.036 um off the
 rails: the core grid's M5 straps stop short of a halo, and a rail that
 reaches into it gets no via. In ``route_9`` the rail along the handle
 macro's halo (6 nm inside it) was fed from 31 um away and dropped 2.04%
-on VSS, the sign-off ir check's worst point. The global router's grid of
-0.57 um cells starts 3 nm above the die's origin (``ROUTE_GCELL_ORIGIN``),
-so that the pin centres, on multiples of 6 nm like the cell, stand at least
-3 nm off its lines, along which the detailed router splits its work: an
-access via outside a macro, on a pin whose centre lay on such a line, lost
-its link to the pin and stopped the router's connectivity check
-(DRT-0206, ``runs/route_4.rst``). The floorplan check holds these rules
-(``access track``, ``pin track``, ``halo rail``, ``gcell line``), each seen
-failing on ``tests/cases/floorplan_bad_macros_pins.def``.
+on VSS, the sign-off ir check's worst point. The 0.036 um is short of it:
+in run ``route_10`` the core grid's straps stopped 0.050 um outside the
+data row's halo, the rail 0.066 um outside it got no via, and VDD dropped
+4.58% there (77.2, 89.4 um). A via needs the rail about 0.073 um outside
+the halo edge, which a 42 um macro with 1.08 um halos cannot keep at both
+edges, since they stand 0.15 um apart on the 0.27 um row grid; the halo or
+the grid must change, and this is open (``signoff/pending``, ir). The
+floorplan check holds these rules (``access track``, ``pin track``, ``halo
+rail``), each seen failing on ``tests/cases/floorplan_bad_macros_pins.def``.
+Until run ``route_10`` each y also kept the pin centres 3 nm off the
+global router's 0.57 um cell lines, since an access via outside a macro on
+a pin centred on such a line had stopped the detailed router (DRT-0206,
+``runs/route_4.rst``). With the pins on their tracks that cannot hold for
+every pin (the pins and the cell are both on 6 nm multiples), and the
+global router's ``-grid_origin`` does not reach the database's cell grid,
+which starts at 0: in ``route_10`` 28 pin centres of the 16 macros lay within
+3 nm of its lines and the
+detailed route finished without DRT-0206, so the rule is retired.
+
 Instance names are matched to the roles below, and the way and half come
 from the instance names.
 

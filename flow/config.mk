@@ -56,14 +56,6 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 # how far the macros' halo edges in y keep off the rails (flow/macros.tcl)
 export MACRO_HALO_RAIL_CLEARANCE = 0.036
-# The global router's cell (GCELLGRID STEP 570 in the detailed router's log),
-# the origin of its grid (x y), and how far the macros keep their signal pin
-# centres off its lines (flow/macros.tcl, rule "gcell line" of
-# scripts/check_floorplan.py). The macros' pins lie on M4 tracks, at
-# multiples of 6 nm like the cell, so the grid starts 3 nm up.
-export ROUTE_GCELL = 0.57
-export ROUTE_GCELL_ORIGIN = 0 0.003
-export MACRO_PIN_GCELL_CLEARANCE = 0.003
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
 

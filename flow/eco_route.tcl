@@ -35,8 +35,7 @@ if { $::env(ECO_SETUP_ITERATIONS) == 0 && $::env(ECO_HOLD_ITERATIONS) == 0 } {
 
 set start [clock seconds]
 set before [eco_snapshot]
-set gcell_origin [lmap value $::env(ROUTE_GCELL_ORIGIN) { expr { round($value * [[ord::get_db_block] getDbUnitsPerMicron]) } }]
-global_route -grid_origin $gcell_origin -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion
 
 # slew, capacitance and fanout
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
@@ -106,7 +105,7 @@ utl::info FLW 91 "ECO: [llength $nets] nets rerouted"
 # The incremental global route takes over 20 minutes for 8,000 nets on
 # route_8's database whether it has 2, 10 or 50 congestion iterations; the
 # ECO keeps the route stage's bound.
-global_route -grid_origin $gcell_origin -end_incremental -congestion_iterations $::env(ECO_GRT_ITERATIONS) -allow_congestion
+global_route -end_incremental -congestion_iterations $::env(ECO_GRT_ITERATIONS) -allow_congestion
 write_db $results/5_2_route_eco_placed.odb
 
 set arguments [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 \

@@ -105,7 +105,7 @@ GRT_ITERATIONS ?= 50
 # A setting of flow/config.mk, for the project's own steps that the flow's
 # makefile does not run: the value given to make if any, else the file's.
 config_value = $(or $($(1)),$(shell sed -n 's/^export $(1) *[?:]\{0,1\}= *//p' flow/config.mk))
-GRT_SETTINGS := ROUTE_GCELL_ORIGIN GRT_REPAIR GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_HOLD_BUFFER TNS_END_PERCENT \
+GRT_SETTINGS := GRT_REPAIR GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_HOLD_BUFFER TNS_END_PERCENT \
 	SETUP_REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS
 
 # the global route alone, where a pass is judged before detailed routing
@@ -222,7 +222,6 @@ FLOORPLAN_CASES := \
 	"--def tests/cases/floorplan_bad_macros_pins.def|notch keep-out" \
 	"--def tests/cases/floorplan_bad_macros_pins.def|orientation" \
 	"--def tests/cases/floorplan_bad_macros_pins.def|access track" \
-	"--def tests/cases/floorplan_bad_macros_pins.def|gcell line" \
 	"--def tests/cases/floorplan_bad_macros_pins.def|pin track" \
 	"--def tests/cases/floorplan_bad_macros_pins.def|halo rail" \
 	"--def tests/cases/floorplan_bad_macros_pins.def|north pin clearance" \

@@ -65,10 +65,7 @@ utl::info FLW 85 "non-default rule taken off $ndr_nets nets"
 # The first full pass goes on to detailed routing with the overflow that
 # the extra iterations leave, so that the detailed router shows where the
 # layout is short of tracks.
-# The grid starts ROUTE_GCELL_ORIGIN from the die's origin, which keeps the
-# macros' pins off its lines (flow/macros.tcl).
-set gcell_origin [lmap value $::env(ROUTE_GCELL_ORIGIN) { expr { round($value * [[ord::get_db_block] getDbUnitsPerMicron]) } }]
-global_route -grid_origin $gcell_origin -congestion_iterations $::env(ITERATIONS) -congestion_report_iter_step 5 \
+global_route -congestion_iterations $::env(ITERATIONS) -congestion_report_iter_step 5 \
   -allow_congestion -verbose -congestion_report_file $::env(REPORTS)/congestion.rpt
 
 # Repair on the global route's parasitics, as far as the route gate judges:

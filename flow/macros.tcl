@@ -115,7 +115,13 @@ proc macros_on_pin_tracks { inst y } {
   # that reaches into the halo gets no via from them. In run route_9 the
   # rail along the handle macro's halo (6 nm inside it) was fed only from
   # 31 um away and dropped 2.04% on VSS (the sign-off ir check's worst
-  # point), and the rail along the data row's halo 0.8%.
+  # point), and the rail along the data row's halo 0.8%. The 36 nm of
+  # MACRO_HALO_RAIL_CLEARANCE is short of it: in run route_10 the straps
+  # stopped 50 nm outside the data row's halo, the rail 66 nm outside it got
+  # no via, and VDD dropped 4.58% there (77.2, 89.4 um). A via needs the
+  # rail about 73 nm outside a halo edge, which a 42 um macro with 1.08 um
+  # halos cannot keep at both edges (its edges stand 0.15 um apart on the
+  # 0.27 um row grid).
   lassign [outline_core] core_xmin core_ymin
   set row [outline_dbu [outline_row_height]]
   set core_ymin [outline_dbu $core_ymin]
@@ -138,35 +144,6 @@ proc macros_on_pin_tracks { inst y } {
   utl::error FLW 16 "[$inst getName]: no y on the M4 pin tracks keeps its halo edges off the rails"
 }
 
-# The detailed router splits the layout into workers along the global-route
-# cell lines (ROUTE_GCELL, from ROUTE_GCELL_ORIGIN). An access via in the
-# strip outside a macro, on a pin whose centre lay exactly on such a line,
-# lost its M4 link to the pin, and the router's connectivity check stopped
-# the step (DRT-0206, run route_4). The pin centres on M4 tracks are
-# multiples of 6 nm, and so is the cell, so the global route's grid starts
-# 3 nm above the die's origin (flow/global_route.tcl), which keeps every pin
-# centre MACRO_PIN_GCELL_CLEARANCE (3 nm) off the lines. This checks it.
-proc macros_check_gcell_lines { inst } {
-  set step [outline_dbu $::env(ROUTE_GCELL)]
-  set origin [outline_dbu [lindex $::env(ROUTE_GCELL_ORIGIN) 1]]
-  set clearance [outline_dbu $::env(MACRO_PIN_GCELL_CLEARANCE)]
-  lassign [$inst getLocation] x y
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if { [$mterm getSigType] != "SIGNAL" } {
-      continue
-    }
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        set centre [expr { $y + ([$box yMin] + [$box yMax]) / 2 }]
-        set offset [expr { ($centre - $origin) % $step }]
-        if { $offset < $clearance || $step - $offset < $clearance } {
-          utl::error FLW 14 "[$inst getName]: pin [$mterm getName] lies [expr { min($offset, $step - $offset) }] nm from a global-route cell line"
-        }
-      }
-    }
-  }
-}
-
 # x up to the site grid and on to the access track, y down to the row grid
 # of the core and on to the M4 pin tracks
 proc macros_place { inst x y orientation } {
@@ -179,7 +156,6 @@ proc macros_place { inst x y orientation } {
   set y [macros_on_pin_tracks $inst $y]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
-  macros_check_gcell_lines $inst
   return [list $x $y]
 }
 

@@ -133,8 +133,7 @@ utl::info FLW 111 "[dict size $changed] instances new or resized in the repair; 
 # new routes only for the nets without wires.
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.10
-set gcell_origin [lmap value $::env(ROUTE_GCELL_ORIGIN) { expr { round($value * [[ord::get_db_block] getDbUnitsPerMicron]) } }]
-log_cmd global_route -grid_origin $gcell_origin -congestion_iterations $::env(NOTCH_GRT_ITERATIONS) -allow_congestion -verbose \
+log_cmd global_route -congestion_iterations $::env(NOTCH_GRT_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $reports/notch_congestion.rpt
 
 write_db $results/notch_repaired.odb

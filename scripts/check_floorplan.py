@@ -171,20 +171,6 @@ def access_strip_centre(inst):
     return x + max(highs) + half
 
 
-def gcell_lines(block, settings):
-    """Origin and step of the global-route cell lines in y: the layout's own
-    grid once global routing has made one, else ROUTE_GCELL from the y of
-    ROUTE_GCELL_ORIGIN."""
-    grid = block.getGCellGrid()
-    ys = grid.getGridY() if grid else []
-    if len(ys) >= 3:
-        step = ys[-1] - ys[-2]
-        return ys[-1] % step, step, "the layout's gcell grid"
-    dbu = block.getDbUnitsPerMicron()
-    origin = round(float(settings["ROUTE_GCELL_ORIGIN"].split()[1]) * dbu)
-    return origin, round(float(settings["ROUTE_GCELL"]) * dbu), "ROUTE_GCELL"
-
-
 def m4_tracks(block):
     """Offset and pitch of the horizontal M4 tracks, or None."""
     layer = block.getTech().findLayer("M4")
@@ -211,27 +197,6 @@ def pins_off_m4_tracks(inst, tracks):
     return off
 
 
-def pins_near_gcell_lines(inst, lines, clearance):
-    """Signal pin centres of a macro closer than clearance to a gcell line in y.
-
-    The detailed router splits its work along those lines; an access via
-    outside a macro, on a pin whose centre lay on one, lost its link to the
-    pin and stopped the router (DRT-0206)."""
-    origin, step, _ = lines
-    near = []
-    for iterm in inst.getITerms():
-        if iterm.getSigType() != "SIGNAL":
-            continue
-        if len(iterm.getMTerm().getMPins()) != 1:
-            raise RuntimeError(f"{inst.getName()}/{iterm.getMTerm().getName()} is not one pin shape")
-        box = iterm.getBBox()
-        centre = (box.yMin() + box.yMax()) // 2
-        offset = (centre - origin) % step
-        if min(offset, step - offset) < clearance:
-            near.append((iterm.getMTerm().getName(), centre))
-    return near
-
-
 def check_macros(block, settings, box, corner, report):
     dbu = block.getDbUnitsPerMicron()
     grid = block.getTech().getManufacturingGrid()
@@ -241,8 +206,6 @@ def check_macros(block, settings, box, corner, report):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     tracks = m5_tracks(block)
     m4 = m4_tracks(block)
-    lines = gcell_lines(block, settings)
-    clearance = round(float(settings["MACRO_PIN_GCELL_CLEARANCE"]) * dbu)
     halo_y = round(float(settings["MACRO_ROWS_HALO_Y"]) * dbu)
     rail_clearance = round(float(settings["MACRO_HALO_RAIL_CLEARANCE"]) * dbu)
     rows = list(block.getRows())
@@ -311,13 +274,6 @@ def check_macros(block, settings, box, corner, report):
                                 f"(at least {rail_clearance / dbu * 1000:g} nm: the straps stop short "
                                 f"of the halo, and a rail that reaches into it gets no via)")
                     faults += 1
-        near = pins_near_gcell_lines(inst, lines, clearance)
-        if near:
-            pin, centre = near[0]
-            report.fail("gcell line", f"{name} has {len(near)} signal pin centres within "
-                        f"{clearance / dbu * 1000:g} nm of a global-route cell line ({lines[2]}, "
-                        f"step {lines[1] / dbu:g} um), first {pin} at y {centre / dbu:.3f} um")
-            faults += 1
         for other, other_edges in boxes:
             if (edges[0] < other_edges[2] and edges[2] > other_edges[0]
                     and edges[1] < other_edges[3] and edges[3] > other_edges[1]):
@@ -325,8 +281,8 @@ def check_macros(block, settings, box, corner, report):
                 faults += 1
         boxes.append((name, edges))
     if not faults:
-        report.note("macros", f"{len(macros)} macros R0 or MY, on grid, access strips on M5 tracks, pins on M4 tracks "
-                    f"and off the gcell lines ({lines[2]}), halo edges off the rails, clear of the "
+        report.note("macros", f"{len(macros)} macros R0 or MY, on grid, access strips on M5 tracks, pins on M4 tracks, "
+                    f"halo edges off the rails, clear of the "
                     f"{strip / dbu:g} um strip")
 
 
