@@ -11,8 +11,11 @@ south edge. Signals and supplies use M1 to M7, and M8 and above are free
 over the whole block. The block comes in two revisions, ``base`` and
 ``notch``, with the same ports, function and limits.
 
-Every figure below names the run that made it, and each comes from run
-``route_9`` of ``base``, on the outline of 198.72 x 198.72 um (39,490 um2 of
+Every figure below names the run that made it: the timing, clock and supply
+figures come from run ``route_10`` of ``base``, and the outline and pin
+figures from run ``route_9``, whose outline and pins route_10 keeps (the
+same die and ``flow/pin_order.txt``; its macros stand up to 0.1 um lower,
+on the M4 pin tracks), on the outline of 198.72 x 198.72 um (39,490 um2 of
 bounding box) given in :doc:`floorplan`. ``make views`` reports the
 coordinates and the view sessions' timing in the same form (see `Views`_).
 Timing, power and IR drop figures are estimates (see `Estimates`_).
@@ -128,47 +131,41 @@ registers. The sign-off figures are timed with the SDC's ``BUFx4`` driver on
 the clock pins, and the view figures with an ideal edge at the pin, as the
 Liberty models hold them.
 
-.. list-table:: Insertion delay (run ``route_9``, ps)
+.. list-table:: Insertion delay (run ``route_10``, ps)
    :header-rows: 1
 
    * - corner
-     - ``clk``, sign-off
+     - ``clk``, sign-off (mean of its port skew check)
      - ``clk``, views
-     - ``clk`` tree path in the model (rise, min to max)
-     - ``reg_clk``, sign-off
      - ``reg_clk``, views
    * - SS
-     - 352.8
-     - 312.2
-     - 243.4 to 376.7
-     - 238.4
-     - 191.0
+     - 422.1
+     - 385.0
+     - 193.7
    * - TT
-     - 270.3
-     - 248.3
-     - 194.1 to 306.2
-     - 179.4
-     - 154.2
+     - 327.4
+     - 307.5
+     - 156.4
    * - FF
-     - 224.9
-     - 211.4
-     - 165.5 to 265.2
-     - 147.9
-     - 132.4
+     - 275.4
+     - 263.0
+     - 134.6
 
-In run ``route_9`` the sign-off measured a ``clk`` skew of 108.1 ps, and
-port registers up to 38.0 ps from the mean arrival at SS (none of 799 over
-the specification's 5% of the period, 45.5 ps).
+In run ``route_10`` the sign-off found port registers up to 73.9 ps from
+the mean arrival at SS, 39 of 801 of them over the specification's 5% of
+the period (45.5 ps); in run ``route_9`` the largest was 38.0 ps with none
+over.
 
 The clock check (``scripts/check_clock.tcl``, with the SDC's driver) takes
-the latest rising arrival at each clock pin of ``clk``. On run ``route_9``'s
-final database at SS it found the 7,853 registers between 310.4 and
-425.6 ps, with a mean of 378.0 ps, and the 16 macros between 374.7 and
-440.7 ps. These miss the specification's clock tree targets at SS (400 ps
-insertion, 91 ps register skew, 45 ps macro offset) by 40.7, 24.2 and
-17.7 ps. The SDCs' ``at_mean_arrival`` takes the sign-off's mean, not this
-one (352.8 ps at SS in a view session of run ``route_9`` with the SDC's
-driver).
+the latest rising arrival at each clock pin of ``clk``. On run
+``route_10``'s final database at SS it found the 7,853 registers between
+373.0 and 526.5 ps, with a mean of 451.9 ps, and the 16 macros between
+466.0 and 538.6 ps (route_9: 310.4 to 425.6 ps, mean 378.0 ps, macros
+374.7 to 440.7 ps). These miss the specification's clock tree targets at
+SS (400 ps insertion, 91 ps register skew, 45 ps macro offset) by 138.6,
+62.5 and 41.7 ps, and those at TT and FF as well (``signoff/pending``,
+``clock_targets``). The SDCs' ``at_mean_arrival`` takes the sign-off's
+mean, not this one.
 
 Resets
 ======
@@ -264,7 +261,7 @@ SDCs drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output
 with 10 fF. The Liberty models carry no input driver, so the chip's own
 drivers and loads apply.
 
-.. list-table:: Worst port slack in the view sessions (run ``route_9``, ps)
+.. list-table:: Worst port slack in the view sessions (run ``route_10``, ps)
    :header-rows: 1
 
    * - interface
@@ -273,44 +270,43 @@ drivers and loads apply.
      - outputs, setup at SS
      - outputs, hold at FF
    * - lookup
-     - 55.0
-     - 1.5
-     - 205.8
-     - 114.7
+     - 83.4
+     - 3.6
+     - 115.2
+     - 107.6
    * - result
-     - 2.4
-     - 7.2
-     - 141.2
-     - 64.3
+     - 31.5
+     - 20.7
+     - 33.2
+     - 49.4
    * - AXI4
-     - -7.4
-     - 2.7
-     - 71.4
-     - 67.9
+     - -6.1
+     - -6.5
+     - -8.9
+     - 38.5
    * - invalidate
-     - 77.5
-     - 17.3
-     - 161.5
-     - 123.9
+     - 63.4
+     - -20.9
+     - 96.7
+     - 160.7
    * - register port
-     - 706.6
-     - 10.4
-     - 4,646.5
-     - 55.0
+     - 690.0
+     - 5.5
+     - 4,590.5
+     - 51.1
    * - scan
-     - 182.8
-     - 13.4
-     - 231.3
-     - 52.5
+     - 158.4
+     - -7.7
+     - 265.7
+     - 40.2
 
 The register port's inputs include ``reg_rst_n``, whose bound is 909 ps.
-These slacks are timed with an ideal edge at the clock pins and
-without input drivers, so they differ from the sign-off's by the driver's
-share. With the SDC's driver on every input and clock pin, the SS session
-of run ``route_9`` gave -23.2 ps on the AXI4 inputs and -16.9 ps on the result
-inputs. The sign-off reports the worst output of all interfaces, 68.1 ps
-for setup at SS (``axi_rready``) and 53.1 ps for hold at FF
-(``scan_out[1]``).
+These slacks are timed with an ideal edge at the clock pins and without
+input drivers, so they differ from the sign-off's by the driver's share.
+The sign-off reports the worst output of all interfaces for setup at SS,
+-11.8 ps (``axi_rready``), and the worst hold at FF, -20.5 ps, from
+``invalidate_valid``, which the view session shows too (-20.9 ps on the
+invalidate inputs).
 
 Supply
 ======
@@ -326,14 +322,14 @@ The straps of the south leg east of the notch edge run from y 1.071 to
 The limit on static IR drop is 2% of the supply on each rail. Drops of the
 levels add, so the block's own drop, measured from ideal supplies on its M7
 pins, takes its share of that limit, and the chip's grid down to those pins
-must stay within the rest. In run ``route_9`` the block dropped 0.80%
-(5.61 mV) on ``VDD`` and 2.04% (14.3 mV) on ``VSS`` at TT on the bench's
-workload (117.1 mW, of which 99.8 mW in the macros). The worst ``VSS`` drop
-lies at (77.922, 146.34) um in the west leg. The ``VSS`` drop alone exceeds
-the limit, so the block does not meet it on that rail whatever the chip's
-grid adds, and the sign-off's IR check fails. On ``VDD``, where the chip
-holds the same 2% from its own supplies to the block's cells, its grid may
-drop 1.19% down to the M7 pins.
+must stay within the rest. In run ``route_10`` the block dropped 4.58%
+(32.1 mV) on ``VDD`` at TT on the bench's workload (117.7 mW), at
+(77.22, 89.37) um, on a rail just outside the data row's halo that the
+core grid's straps do not reach (:doc:`floorplan`), and stayed within 2% on
+``VSS``. The ``VDD`` drop alone exceeds the limit, so the block does not
+meet it on that rail whatever the chip's grid adds; this is open
+(``signoff/pending``, ir). In run ``route_9`` the drops were 0.80% on
+``VDD`` and 2.04% on ``VSS``.
 
 Keep-outs
 =========
@@ -457,8 +453,8 @@ Estimates
 The three macro views are typical-only (TT, 0.7 V, 25 C), and carry a 10%
 derate at every corner. Every figure through a macro is therefore an
 estimate at SS and FF. These are the block's timing figures, which include
-the paths through the macros (run ``route_9``, -139.9 ps setup at SS and
--22.7 ps hold at FF), the clock arrival at the macros' clock pins and on the
+the paths through the macros (run ``route_10``, -86.7 ps setup at SS and
+-20.5 ps hold at FF), the clock arrival at the macros' clock pins and on the
 tree branches that they load, and the power and IR drop figures, whose macro power comes from the specification's
 4, 2.5 and 1.5 mW per 256x128, 256x64 and 256x32 macro. The Liberty models'
 port arcs start or end at registers, as the timing budgets of

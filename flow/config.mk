@@ -164,6 +164,9 @@ export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco_route.tcl
 export ECO_SETUP_ITERATIONS ?= 0
 export ECO_HOLD_ITERATIONS ?= 0
 export ECO_HOLD_BUFFER_PERCENT = 2
+# the setup repair's moves, and whether slew is repaired first (buffers)
+export ECO_SETUP_SEQUENCE ?= vt_swap,sizeup,swap
+export ECO_REPAIR_DESIGN ?= 1
 export ECO_SLEW_MARGIN = 0
 export ECO_CAP_MARGIN = 0
 # untouched cells within this many um of a new or resized cell may move in

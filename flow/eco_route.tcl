@@ -37,8 +37,11 @@ set start [clock seconds]
 set before [eco_snapshot]
 global_route -start_incremental -allow_congestion
 
-# slew, capacitance and fanout
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+# slew, capacitance and fanout (left out for a threshold-swap-only round,
+# ECO_REPAIR_DESIGN = 0, which then needs no new wires)
+if { $::env(ECO_REPAIR_DESIGN) } {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+}
 
 # Setup by sizing, threshold swaps and pin swaps only: with buffering the
 # repair stopped on RSZ-0074 (a changed net's global route reached one of
@@ -48,7 +51,7 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 if { $::env(ECO_SETUP_ITERATIONS) > 0 } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
     -repair_tns $::env(ECO_TNS_PERCENT) -max_iterations $::env(ECO_SETUP_ITERATIONS) \
-    -sequence "vt_swap,sizeup,swap" -skip_buffering -skip_gate_cloning -skip_last_gasp \
+    -sequence $::env(ECO_SETUP_SEQUENCE) -skip_buffering -skip_gate_cloning -skip_last_gasp \
     -verbose
 }
 # -max_iterations bounds the passes over all failing endpoints. The buffer
@@ -107,6 +110,20 @@ utl::info FLW 91 "ECO: [llength $nets] nets rerouted"
 # ECO keeps the route stage's bound.
 global_route -end_incremental -congestion_iterations $::env(ECO_GRT_ITERATIONS) -allow_congestion
 write_db $results/5_2_route_eco_placed.odb
+
+# A round that only swapped threshold voltages moved no pin and no wire:
+# the detailed route, which works over the whole die, is left out.
+if { [llength $nets] == 0 } {
+  utl::info FLW 139 "ECO: no net changed, the routed wires stand"
+  set ::eco_route_violations 0
+  write_db $results/5_2_route_eco.odb
+  eco_extract $results/5_2_route_eco.odb $results/5_2_route_eco.spef
+  set ::eco_after_figures [eco_figures]
+  eco_report "after the ECO" $reports/eco_after.rpt
+  eco_summary $reports/eco_summary.rpt $::eco_before_figures $::eco_after_figures $changes \
+    0 0 [expr {[clock seconds] - $start}]
+  return
+}
 
 set arguments [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 \
   -output_drc $reports/5_2_route_eco_drc.rpt -output_maze $results/maze_eco.log]
