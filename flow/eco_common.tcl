@@ -295,7 +295,11 @@ proc eco_summary { file before after changes nets violations seconds } {
   }
   puts $out "instances: [eco_change_line $changes]"
   puts $out "nets rerouted: $nets"
-  puts $out "detailed route violations after the ECO: $violations"
+  if { $violations == "not run" } {
+    puts $out "detailed route: not run (no wire changed; the route stage's violations stand)"
+  } else {
+    puts $out "detailed route violations after the ECO: $violations"
+  }
   puts $out "ECO time: $seconds s"
   close $out
   set in [open $file]

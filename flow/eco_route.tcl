@@ -115,13 +115,13 @@ write_db $results/5_2_route_eco_placed.odb
 # the detailed route, which works over the whole die, is left out.
 if { [llength $nets] == 0 } {
   utl::info FLW 139 "ECO: no net changed, the routed wires stand"
-  set ::eco_route_violations 0
+  set ::eco_route_violations "not run"
   write_db $results/5_2_route_eco.odb
   eco_extract $results/5_2_route_eco.odb $results/5_2_route_eco.spef
   set ::eco_after_figures [eco_figures]
   eco_report "after the ECO" $reports/eco_after.rpt
   eco_summary $reports/eco_summary.rpt $::eco_before_figures $::eco_after_figures $changes \
-    0 0 [expr {[clock seconds] - $start}]
+    0 "not run" [expr {[clock seconds] - $start}]
   return
 }
 
