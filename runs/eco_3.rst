@@ -43,5 +43,5 @@ at one endpoint, and the fast corner's hold TNS grew from -1.09 to
 no hold.
 
 The final stage and ``signoff run`` were not run on this database. The
-flow takes this round as its ECO stage from commit 5d0e6b9 on; the next
+flow takes this round as its ECO stage from commit 54fef08 on; the next
 full run carries it.
