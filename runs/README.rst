@@ -488,3 +488,36 @@ did not reach.
      - `-`
      - `-`
      - `-`
+   * - :doc:`route_10`
+     - global route and its repair, route gate passed
+     - -0.7
+     - `-`
+     - +5.1
+     - 0
+     - `-`
+     - `-`
+     - `-`
+   * - :doc:`route_10`
+     - detailed route (iterations 0 to 12) and sign-off (``make
+       signoff``): SIGNOFF OPEN, 19 passed, 8 open
+     - -86.7
+     - -13.35
+     - -20.5
+     - 0
+     - 493 (router); 174 DRC markers
+     - 7,344
+     - 49,257
+   * - :doc:`eco_3`
+     - route_10's routed database, ECO threshold-swap round (no wire
+       changed)
+     - -15.7
+     - -0.03
+     - -25.7
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+
+The ``notch`` revision's runs have records of their own: :doc:`notch_1`
+(route_9's base: legalized and checked, repair stopped) and :doc:`notch_2`
+(route_10's base: legalization stopped with DPL-0036).
