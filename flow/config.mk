@@ -156,14 +156,13 @@ export GRT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco_route.tcl
 # The stage's detailed route works over the whole die: on route_9's routed
 # database it left 9,417 violations against the route stage's 569 and setup
-# at -643.1 ps against -139.9 ps (runs/eco_2.rst). The stage therefore runs
-# one threshold-swap round only, which changes no footprint, pin or wire and
-# leaves the detailed route out: on route_10's routed database it swapped
-# 426 cells in 108 s and took setup on the extracted wires from -86.7 to
-# -15.7 ps (TNS -13.36 to -0.03 ns), while slow-corner hold went from +19.2
-# to -5.2 ps at one endpoint (runs/eco_3.rst). Hold, which needs buffers
-# and so new wires, is not repaired here.
-export ECO_SETUP_ITERATIONS ?= 100
+# at -643.1 ps against -139.9 ps (runs/eco_2.rst). A threshold-swap-only
+# round (ECO_SETUP_SEQUENCE = vt_swap, ECO_REPAIR_DESIGN = 0), which leaves
+# the detailed route out, took setup on route_10's extracted wires from
+# -86.7 to -15.7 ps, but sign-off found the 1,070 nets on the 426 swapped
+# cells open and without full parasitics (runs/eco_3.rst). So the flow
+# leaves the repair out (0 iterations: the stage extracts and reports).
+export ECO_SETUP_ITERATIONS ?= 0
 export ECO_HOLD_ITERATIONS ?= 0
 export ECO_HOLD_BUFFER_PERCENT = 2
 # the setup repair's moves, and whether slew is repaired first (buffers)

@@ -509,7 +509,8 @@ did not reach.
      - 49,257
    * - :doc:`eco_3`
      - route_10's routed database, ECO threshold-swap round (no wire
-       changed)
+       changed); sign-off found 1,070 nets open, so its figures do not
+       stand
      - -15.7
      - -0.03
      - -25.7

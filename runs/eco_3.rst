@@ -42,6 +42,28 @@ at one endpoint, and the fast corner's hold TNS grew from -1.09 to
 -1.38 ns: the swaps made some short paths faster, and the round repairs
 no hold.
 
-The final stage and ``signoff run`` were not run on this database. The
-flow takes this round as its ECO stage from commit 54fef08 on; the next
-full run carries it.
+Sign-off
+========
+
+The swap round then ran as the flow's ECO stage (commit 54fef08) in a
+checkout of commit 76dc5e2 whose build folder was this copy, with the
+stamps of synthesis to the detailed route taken over as above: ``make
+signoff`` reran the ECO stage (the same 426 swaps, 51 s), the final stage,
+the project's own checks and ``signoff run``, and was stopped before the
+notch revision. The project's checks passed except the clock check
+(four-state, chains, utilization and SLVT 11.76%, floorplan)::
+
+  SIGNOFF FAIL emmet_fcc (not signed off): 18 passed; failed: parasitics, record; open: routing, ir, drc, lvs, slack, clocks, electrical, goals
+
+  fail SS: 1070 of 50997 loaded nets have no or partial parasitics (unrouted or open?): _00528_, _01154_, ...
+  fail opens: 1070 of 51040 nets open: _01154_ (_41471_/A on M1 at 56.502 71.082 um does not reach _38864_/A), ...
+
+The swapped cells keep their footprints and pin shapes
+(``eco_same_footprint`` compares both), yet about 2.5 nets for each of the
+426 swapped cells lost their link to the routed wires in the final
+database, so its timing (setup -19.2 ps at 6 endpoints in sign-off) counts
+those nets without their wires and does not stand. route_10's database
+without the round had no open. The cause (how the resizer's threshold swap
+changes the instances that the routed wires join) was not traced. The
+flow leaves the repair out again (commit after 76dc5e2), and route_10's
+figures stand.
