@@ -8,6 +8,33 @@ proc clock_driver { net } {
   return {}
 }
 
+# late arrival of the rising edge at a pin, in ps
+proc clock_rise_arrival { iterm } {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr { $path == "NULL" ? {} : [$path arrival] * 1e12 }]
+}
+
+# register clock pins below a net, through buffers and clock gates
+proc clock_registers_below { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set name [[[$iterm getInst] getMaster] getName]
+    if { [regexp {^(BUF|ICG)} $name] } {
+      set output [[$iterm getInst] findITerm [expr { [string match ICG* $name] ? "GCLK" : "Y" }]]
+      if { [$output getNet] != "NULL" } {
+        lappend pins {*}[clock_registers_below [$output getNet]]
+      }
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
 # the clock gate that a net lies under, or {} for the free tree
 proc clock_gate_above { net } {
   for { set depth 0 } { $depth < 64 } { incr depth } {

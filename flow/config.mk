@@ -94,9 +94,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 # delay buffers up to the slowest branch (35 on clk in run route_10). This
 # build ignores -balance_levels (CTS-0132) and -delay_buffer_derate, whose
 # values 0 and 0.5 gave route_10's tree bit for bit, and -no_insertion_delay
-# doubled the registers' spread (run clock_2). The builder's own non-default
-# rule is left off, since repair_timing can stop with ODB-0445 on it, and
-# flow/cts_post.tcl puts one on the trunk after repair.
+# doubled the registers' spread (run clock_2). flow/cts_post.tcl takes out
+# the delay buffers that only make registers late (17 of 35, run clock_3).
+# The builder's own non-default rule is left off, since repair_timing can
+# stop with ODB-0445 on it, and flow/cts_post.tcl puts one on the trunk
+# after repair.
 export CTS_GATE_CELL = ICGx5_ASAP7_75t_L
 export CTS_LEAF_FANOUT = 8
 export CTS_MACRO_LEAF_BUFFER = BUFx12f_ASAP7_75t_L

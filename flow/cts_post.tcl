@@ -14,6 +14,66 @@ report_clock_skew -setup
 set block [ord::get_db_block]
 set reach [expr { 40 * [$block getDbUnitsPerMicron] }]
 
+# The builder pads every branch with delay buffers up to the branch that it
+# takes for the slowest, the record register's gate. Its buffers take 26 ps
+# each at the slow corner, more than it allows for, and the record gate's
+# registers came 46 ps before the registers' mean (run clock_3). So each
+# delay buffer is taken out whose registers would all still arrive after
+# the earliest register without it, the one with the most room first, and
+# the tree is timed again after each round. A round takes only buffers with
+# no register in common.
+set trimmed {}
+while { 1 } {
+  clock_measure clk
+  set floor [tcl::mathfunc::min {*}[lmap offset [dict values $::clock_offsets] { dict get $offset slow }]]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if { ![regexp {^delaybuf_[0-9]+_clk$} [$inst getName]] } {
+      continue
+    }
+    set delay [expr { [clock_rise_arrival [$inst findITerm Y]] - [clock_rise_arrival [$inst findITerm A]] }]
+    set registers [lmap iterm [clock_registers_below [[$inst findITerm Y] getNet]] {
+      expr { [dict exists $::clock_offsets $iterm] ? $iterm : [continue] }
+    }]
+    if { $registers == {} } {
+      continue
+    }
+    set earliest [tcl::mathfunc::min {*}[lmap iterm $registers { dict get $::clock_offsets $iterm slow }]]
+    set room [expr { $earliest - $delay - $floor }]
+    if { $room > 0 } {
+      lappend candidates [list $room $inst $registers]
+    }
+  }
+  set taken {}
+  set round 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate room inst registers
+    if { [llength [lmap iterm $registers { expr { [dict exists $taken $iterm] ? 1 : [continue] } }]] > 0 } {
+      continue
+    }
+    foreach iterm $registers {
+      dict set taken $iterm 1
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    lappend trimmed [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr round
+  }
+  if { $round == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 87 "[llength $trimmed] delay buffers taken out of clk: $trimmed"
+
 # Each fakeram clock pin gets a leaf buffer of its own beside the pin, fed
 # from the net that feeds the free leaf nearby whose registers arrive nearest
 # the mean. The macro then sits on the register tree at the leaf level, and
@@ -61,79 +121,97 @@ estimate_parasitics -placement
 # its driver within reach, whose arrival plus the buffer's own delay lands
 # nearest the registers' mean at the slow corner. Nets further up stay as
 # built: a macro's load there made every register below it later.
-proc clock_rise_arrival { iterm } {
-  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  return [expr { $path == "NULL" ? {} : [$path arrival] * 1e12 }]
-}
 sta::worst_slack_cmd max
 set times {}
 dict for {iterm offset} $::clock_offsets {
   lappend times [clock_rise_arrival $iterm]
 }
 set register_mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
-set branches {}
-foreach net [$block getNets] {
-  if { [$net getSigType] != "CLOCK" || [clock_driver $net] == {} || [clock_gate_above $net] != {} } {
-    continue
-  }
-  set time {}
-  set places [list [[clock_driver $net] getLocation]]
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isOutputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]] } {
-      if { $time == {} } {
-        set time [clock_rise_arrival $iterm]
-      }
-      lappend places [[$iterm getInst] getLocation]
-    }
-  }
-  if { $time != {} } {
-    lappend branches [list $net $time $places]
-  }
-}
+# The wire from the feed to the buffer comes on top of the feed's own
+# arrival: fed so, the macros came 7 to 34 ps after the registers' mean on
+# placement parasitics (run clock_3). So the feeds are chosen twice, the
+# second time for a target earlier by what that wire took the first time.
+set penalties [dict create]
 for { set index 0 } { $index < $macro_leaves } { incr index } {
-  set buffer [$block findInst clkbuf_macro_${index}_clk]
-  set input [$buffer findITerm A]
-  set macro_pin {}
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if { [[$iterm getInst] getMaster] != $leaf_buffer } {
-      set macro_pin $iterm
+  dict set penalties $index 0.0
+}
+foreach pass {first second} {
+  set branches {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" || [clock_driver $net] == {} || [clock_gate_above $net] != {} } {
+      continue
+    }
+    set time {}
+    set places [list [[clock_driver $net] getLocation]]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]] } {
+        if { $time == {} } {
+          set time [clock_rise_arrival $iterm]
+        }
+        lappend places [[$iterm getInst] getLocation]
+      }
+    }
+    if { $time != {} } {
+      lappend branches [list $net $time $places]
     }
   }
-  set delay [expr { [clock_rise_arrival $macro_pin] - [clock_rise_arrival $input] }]
-  set target [expr { $register_mean - $delay }]
-  lassign [$buffer getLocation] x y
-  set best {}
-  set best_error 1e9
-  foreach distance [list $reach [expr { 2 * $reach }] [expr { 4 * $reach }]] {
-    foreach branch $branches {
-      lassign $branch net time places
-      set near 0
-      foreach place $places {
-        lassign $place branch_x branch_y
-        if { abs($branch_x - $x) + abs($branch_y - $y) <= $distance } {
-          set near 1
+  for { set index 0 } { $index < $macro_leaves } { incr index } {
+    set buffer [$block findInst clkbuf_macro_${index}_clk]
+    set input [$buffer findITerm A]
+    set macro_pin {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if { [[$iterm getInst] getMaster] != $leaf_buffer } {
+        set macro_pin $iterm
+      }
+    }
+    set delay [expr { [clock_rise_arrival $macro_pin] - [clock_rise_arrival $input] }]
+    set target [expr { $register_mean - $delay - [dict get $penalties $index] }]
+    lassign [$buffer getLocation] x y
+    set best {}
+    set best_error 1e9
+    foreach distance [list $reach [expr { 2 * $reach }] [expr { 4 * $reach }]] {
+      foreach branch $branches {
+        lassign $branch net time places
+        set near 0
+        foreach place $places {
+          lassign $place branch_x branch_y
+          if { abs($branch_x - $x) + abs($branch_y - $y) <= $distance } {
+            set near 1
+          }
+        }
+        set error [expr { abs($time - $target) }]
+        if { $near && $error < $best_error } {
+          set best $net
+          set best_error $error
+          set best_time $time
         }
       }
-      set error [expr { abs($time - $target) }]
-      if { $near && $error < $best_error } {
-        set best $net
-        set best_error $error
+      if { $best != {} } {
+        break
       }
     }
-    if { $best != {} } {
-      break
+    if { $best == {} } {
+      utl::error FLW 73 "no branch net within reach of [$buffer getName]"
     }
+    $input disconnect
+    $input connect $best
+    dict set feeds $index [list $input $best_time]
+    utl::info FLW 74 [format "%s fed from %s, %.1f ps from the target arrival" \
+      [$buffer getName] [$best getName] $best_error]
   }
-  if { $best == {} } {
-    utl::error FLW 73 "no branch net within reach of [$buffer getName]"
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  dict for {index feed} $feeds {
+    lassign $feed input time
+    dict set penalties $index [expr { [clock_rise_arrival $input] - $time }]
   }
-  $input disconnect
-  $input connect $best
-  utl::info FLW 74 [format "%s fed from %s, %.1f ps from the target arrival" \
-    [$buffer getName] [$best getName] $best_error]
 }
-estimate_parasitics -placement
+set offsets {}
+foreach entry $::fakeram_clock_pins {
+  lappend offsets [expr { [clock_rise_arrival [[lindex $entry 0] findITerm clk]] - $register_mean }]
+}
+utl::info FLW 88 [format "macros from %.1f to %.1f ps off the registers' mean at the slow corner" \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # chains again leaf by leaf, so that hold repair on the scan inputs is left
 # with the leaf changes only
