@@ -35,6 +35,19 @@ proc clock_registers_below { net } {
   return $pins
 }
 
+# register clock pins at or below a load pin
+proc clock_registers_below_pin { iterm } {
+  set name [[[$iterm getInst] getMaster] getName]
+  if { ![regexp {^(BUF|ICG)} $name] } {
+    return [list $iterm]
+  }
+  set output [[$iterm getInst] findITerm [expr { [string match ICG* $name] ? "GCLK" : "Y" }]]
+  if { [$output getNet] == "NULL" } {
+    return {}
+  }
+  return [clock_registers_below [$output getNet]]
+}
+
 # the clock gate that a net lies under, or {} for the free tree
 proc clock_gate_above { net } {
   for { set depth 0 } { $depth < 64 } { incr depth } {

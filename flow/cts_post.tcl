@@ -74,6 +74,109 @@ while { 1 } {
 }
 utl::info FLW 87 "[llength $trimmed] delay buffers taken out of clk: $trimmed"
 
+# The delay buffers left sit on trunks shared by early and late registers.
+# One is taken out where a BUFx24 of its own, put in front of at most six
+# early branches below it, keeps those after the earliest register, the one
+# that makes the most registers earlier first. Each new buffer is counted
+# at 15 ps, less than the 25 ps or more that a delay buffer takes.
+
+# the branches below a net that would come before the earliest register
+# without the delay, each at its highest point with no late register and
+# with its own earliest arrival
+proc clock_early_branches { net delay floor } {
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set times {}
+    foreach pin [clock_registers_below_pin $iterm] {
+      if { [dict exists $::clock_offsets $pin] } {
+        lappend times [dict get $::clock_offsets $pin slow]
+      }
+    }
+    if { $times == {} || [tcl::mathfunc::min {*}$times] - $delay >= $floor } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if { [string match BUF* [[$inst getMaster] getName]] && $output != "NULL" && [$output getNet] != "NULL" \
+      && [tcl::mathfunc::max {*}$times] - $delay >= $floor \
+      && [llength [clock_registers_below [$output getNet]]] > [llength [lmap i [[$output getNet] getITerms] { expr 1 }]] } {
+      lappend branches {*}[clock_early_branches [$output getNet] $delay $floor]
+    } else {
+      lappend branches [list $iterm [tcl::mathfunc::min {*}$times]]
+    }
+  }
+  return $branches
+}
+set pad_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set pad_delay 15
+set moved {}
+set pads 0
+while { 1 } {
+  clock_measure clk
+  sta::worst_slack_cmd max
+  set floor [tcl::mathfunc::min {*}[lmap offset [dict values $::clock_offsets] { dict get $offset slow }]]
+  set best {}
+  set best_gain 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^delaybuf_[0-9]+_clk$} [$inst getName]] } {
+      continue
+    }
+    set delay [expr { [clock_rise_arrival [$inst findITerm Y]] - [clock_rise_arrival [$inst findITerm A]] }]
+    set early [clock_early_branches [[$inst findITerm Y] getNet] $delay $floor]
+    if { [llength $early] > 6 } {
+      continue
+    }
+    set gain [llength [clock_registers_below [[$inst findITerm Y] getNet]]]
+    foreach branch $early {
+      lassign $branch iterm earliest
+      if { $earliest - $delay + $pad_delay < $floor } {
+        set gain 0
+      }
+      incr gain -[llength [clock_registers_below_pin $iterm]]
+    }
+    if { $gain > $best_gain } {
+      set best [list $inst $early]
+      set best_gain $gain
+    }
+  }
+  if { $best == {} } {
+    break
+  }
+  lassign $best inst early
+  foreach branch $early {
+    set iterm [lindex $branch 0]
+    set feed [$iterm getNet]
+    set name delaybuf_pad_${pads}_clk
+    set pad [odb::dbInst_create $block $pad_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $net
+    [$pad findITerm A] connect $feed
+    [$pad findITerm Y] connect $net
+    lassign [$iterm getAvgXY] found x y
+    $pad setLocation [expr { int($x) }] [expr { int($y) }]
+    $pad setPlacementStatus PLACED
+    incr pads
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  lappend moved [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+}
+utl::info FLW 89 "[llength $moved] delay buffers moved down to $pads early branches: $moved"
+
 # Each fakeram clock pin gets a leaf buffer of its own beside the pin, fed
 # from the net that feeds the free leaf nearby whose registers arrive nearest
 # the mean. The macro then sits on the register tree at the leaf level, and
@@ -132,6 +235,7 @@ set register_mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 # placement parasitics (run clock_3). So the feeds are chosen twice, the
 # second time for a target earlier by what that wire took the first time.
 set penalties [dict create]
+set outcomes [dict create]
 for { set index 0 } { $index < $macro_leaves } { incr index } {
   dict set penalties $index 0.0
 }
@@ -195,16 +299,34 @@ foreach pass {first second} {
     }
     $input disconnect
     $input connect $best
-    dict set feeds $index [list $input $best_time]
+    dict set feeds $index [list $input $best_time $macro_pin]
     utl::info FLW 74 [format "%s fed from %s, %.1f ps from the target arrival" \
       [$buffer getName] [$best getName] $best_error]
   }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   dict for {index feed} $feeds {
-    lassign $feed input time
+    lassign $feed input time macro_pin
     dict set penalties $index [expr { [clock_rise_arrival $input] - $time }]
+    dict set outcomes $index $pass [list [$input getNet] \
+      [expr { abs([clock_rise_arrival $macro_pin] - $register_mean) }]]
   }
+}
+
+# a macro whose second feed landed further from the mean goes back to its first
+set restored 0
+dict for {index outcome} $outcomes {
+  lassign [dict get $outcome first] net error
+  if { $error < [lindex [dict get $outcome second] 1] } {
+    set input [[$block findInst clkbuf_macro_${index}_clk] findITerm A]
+    $input disconnect
+    $input connect $net
+    incr restored
+  }
+}
+if { $restored > 0 } {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
 }
 set offsets {}
 foreach entry $::fakeram_clock_pins {
@@ -231,6 +353,20 @@ report_clock_skew -setup
 report_worst_slack -max
 report_worst_slack -min
 
+# Setup repair swapped five buffers of the gates' trunk to SLVT once the
+# macros were fed, and took the gated registers 11 ps earlier at the slow
+# corner (run clock_3). The tree's cells are held through the repairs.
+set tree_cells {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+      $inst setDoNotTouch 1
+      lappend tree_cells $inst
+      break
+    }
+  }
+}
+
 # Far from closure, repair runs for hours on thousands of endpoints without
 # moving the worst slack. Each repair takes its bound of moves here, which
 # this OpenROAD build does not keep, and is left out at 0. The setup repair
@@ -252,6 +388,9 @@ if { $::env(SETUP_REPAIR_ITERATIONS) > 0 } {
 if { $::env(HOLD_REPAIR_ITERATIONS) > 0 } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -max_iterations $::env(HOLD_REPAIR_ITERATIONS) -max_buffer_percent 8 -verbose
+}
+foreach inst $tree_cells {
+  $inst setDoNotTouch 0
 }
 detailed_placement
 check_placement -verbose
