@@ -538,6 +538,17 @@ did not reach.
      - `-`
      - `-`
      - `-`
+   * - :doc:`clock_3`
+     - route_11's placement, tree stage with repairs (4 threads) and
+       padding trimmed; clock check on the global route passes skew and
+       macro offset at every corner, insertion misses
+     - -0.7
+     - `-`
+     - 10.0
+     - `-`
+     - `-`
+     - `-`
+     - `-`
 
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_9's base: legalized and checked, repair stopped) and :doc:`notch_2`
