@@ -15,13 +15,13 @@ set block [ord::get_db_block]
 set reach [expr { 40 * [$block getDbUnitsPerMicron] }]
 
 # The builder pads every branch with delay buffers up to the branch that it
-# takes for the slowest, the record register's gate. Its buffers take 26 ps
-# each at the slow corner, more than it allows for, and the record gate's
-# registers came 46 ps before the registers' mean (run clock_3). So each
-# delay buffer is taken out whose registers would all still arrive after
-# the earliest register without it, the one with the most room first, and
-# the tree is timed again after each round. A round takes only buffers with
-# no register in common.
+# takes for the slowest, the record register's gate. Its buffers take 25 to
+# 33 ps each at the slow corner, more than it allows for, and the record
+# gate's registers came 46 ps before the registers' mean (run clock_3). So
+# each delay buffer is taken out whose registers would all still arrive
+# after the earliest register without it, the one with the most room first,
+# and the tree is timed again after each round. A round takes only buffers
+# with no register in common.
 set trimmed {}
 while { 1 } {
   clock_measure clk
