@@ -74,6 +74,12 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
 # -12.0 and -50.7 ps on placement parasitics: at 0.78 the miss table keeps
 # to the west part and the strip west of bank 4.
 export PLACE_DENSITY = 0.78
+# The west part is held to 80% of its sites in global placement
+# (flow/place_density.tcl): at the target density alone its rows ran full
+# once the tree stage and the global route's hold mending had put in their
+# buffers, and the detailed router's markers gathered there (run west_1).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_density.tcl
+export WEST_PART_DENSITY = 80
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_supply.tcl

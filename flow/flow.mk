@@ -38,7 +38,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 STAGE_SETTINGS = REVISION=$(REVISION) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 FLOORPLAN_HOOKS := flow/pins.tcl flow/pin_order.txt flow/outline.tcl flow/macros.tcl flow/check_macros.tcl \
 	flow/scan_swap.tcl flow/scan_common.tcl flow/pdn.tcl flow/check_grid.tcl flow/check_supply.tcl
-PLACE_HOOKS := flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_common.tcl \
+PLACE_HOOKS := flow/place_density.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_common.tcl \
 	flow/check_timing_setup.tcl flow/check_supply.tcl
 CTS_HOOKS := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tcl flow/scan_enable.sdc \
 	flow/scan_restitch.tcl flow/scan_common.tcl
