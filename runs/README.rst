@@ -538,6 +538,16 @@ did not reach.
      - `-`
      - `-`
      - `-`
+   * - :doc:`west_1`
+     - global route and its repair, west part held to 80% in global
+       placement (probe, 4 threads); no detailed route
+     - +6.6
+     - 0
+     - +15.0
+     - 0
+     - `-`
+     - `-`
+     - `-`
 
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_9's base: legalized and checked, repair stopped) and :doc:`notch_2`
