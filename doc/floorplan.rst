@@ -120,11 +120,11 @@ Global placement holds the west part, from the west core edge to the
 waiting-list macro's east edge and from that macro's south edge to the
 record pair's, to 80% of its sites (``WEST_PART_DENSITY``), with a partial
 blockage that is taken out before legalization. At the placement density
-alone the tree stage's hold buffers and the buffers of the miss table's
-gated clocks filled its rows to 95% or more in 13 of the 32 bins of 5 um
-between x 0 and 20 um and y 50 and 90 um, where the detailed router's
-markers gathered. With the limit one such bin was left after the global
-route (run ``west_1``).
+alone, the hold buffers of the tree stage and the global route and the
+buffers of the miss table's gated clocks filled its rows to 95% or more in
+13 of the 32 bins of 5 um between x 0 and 20 um and y 50 and 90 um, where
+the detailed router's markers gathered. With the limit one such bin was
+left after the global route (run ``west_1``).
 
 Macros
 ======
