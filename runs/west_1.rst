@@ -15,19 +15,19 @@ tree and global route ran at 8 threads. Every timing figure is an estimate
 Cause
 =====
 
-After iteration 5 of route_11's detailed route, 2,196 of its 2,488 markers
-lay in x 0 to 20 um, y 50 to 90 um, the miss table's rows between the AXI
-pins and the waiting-list macro. On M2 to M4 they were 864 end-of-line
-keep-outs, 484 shorts and 198 metal spacing marks, and on V3 and V4 183
-cut spacing marks. They name mostly synthesized nets, and 134 of them the
+Route_11's detailed route ended after iteration 12 with 634 violations,
+508 of them in x 0 to 20 um, y 50 to 90 um, the miss table's rows between
+the AXI pins and the waiting-list macro. After iteration 5, 2,196 of its
+2,488 markers lay there: on M2 to M4 864 end-of-line keep-outs, 484 shorts
+and 198 metal spacing marks, and on V3 and V4 183 cut spacing marks. They name mostly synthesized nets, and 134 of them the
 leaf nets of the miss table's gated clocks.
 
 Placement leaves that window at 71% of its rows, no denser than the rest of
 the west leg. The tree stage then put 564 hold buffers and 95 buffers of the
 miss table's gated clocks into it (536 to 654 um2 of cells), and the global
 route's hold mending added more: at the detailed route 13 of its 32 bins of
-5 um stood at 95% or more. Route_11's markers follow that density in the
-west part:
+5 um stood at 95% or more. Route_11's markers after iteration 5 follow that
+density in the west part:
 
 .. list-table::
    :header-rows: 1
