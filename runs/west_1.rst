@@ -153,6 +153,17 @@ The west part at the global route, base (left) and with the limit (right),
 x 0 to 60 um, y 0 to 140 um: the miss table red, fill engine amber, other
 cells grey (``scripts/analysis/module_picture.py``).
 
+A limit of 70% was probed the same way. Its tree stage closed hold
+(+10.0 ps, 3,602 hold buffers, setup -12.2 ps), but the global route
+ended its 50 extra iterations with 289 of overflow (M5 246), in the first
+data channel (x 40 to 60 um, y 20 to 80 um) and at the inner corner, with
+839,021 um of wire against 728,552 um at 80% and setup at -385.3 ps before
+repair. The miss table's spill reached the data channel, as at the lower
+placement densities of runs route_6 and route_7, so the probe was stopped
+there and the limit stays at 80%::
+
+  Total          2922754       1250081           42.77%             4 /  9 / 289
+
 What failed or went unchecked
 =============================
 
@@ -163,5 +174,5 @@ where route_11's closed at +10.0 ps. The global route's hold mending
 closed it, but setup after the repair is 12 ps below route_11's. The spill
 went partly into the record pair's channel (81.7% to 85.9%), and 15 bins of
 the west part still stand at 95% or more after the global route, along the
-waiting-list macro's pins and in the band under the record pair. The limit
-was tried at 80% only.
+waiting-list macro's pins and in the band under the record pair. Values
+between 70% and 80% and a wider box were not tried.
