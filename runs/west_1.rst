@@ -4,8 +4,8 @@ west_1
 
 Probe of the cause of the detailed router's cluster in the west part and of
 the density limit that commit 5694f0d puts into the flow. Synthesis and
-floorplan databases of route_11's build (commit bb47981) were taken over;
-placement, tree stage and the global route step ran anew with the limit, at
+floorplan databases of route_11's build (commit bb47981) were taken over.
+Placement, tree stage and the global route step ran anew with the limit, at
 4 threads each (the flow pins 8 for placement, tree and global route,
 ``GRT_CORES=8``). Without the limit, placement at 4 threads gave route_11's
 ``3_place.odb`` bit for bit, so route_11's databases stand for the base. Its
@@ -71,7 +71,9 @@ every cell out of a partial blockage (390 of 390 cells in a 10 um square at
 80% in a trial), so the blockage cannot stay for the later stages::
 
   [INFO FLW-0151] west part: 1.08 46.37 35.02 105.50 um at most 80% full for global placement
-  [INFO GPL-1014] Final placement area: 7200.70 (+11.17%)     (base: 7395.68, +14.18%)
+  [INFO GPL-1014] Final placement area: 7200.70 (+11.17%)
+
+The placer's final area was 7,395.68 um2 (+14.18%) in the base.
 
 .. list-table::
    :header-rows: 1
