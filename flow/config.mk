@@ -158,39 +158,24 @@ export GRT_HOLD_MARGIN = 15
 export GRT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # ECO stage
 # the ECO stage on the routed database (flow/eco_route.tcl), before the fill
-# cells: slew, capacitance and fanout, setup, then hold on the extracted wires
+# cells: threshold-voltage swaps for setup at the slow corner, then for hold
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco_route.tcl
-# The stage's detailed route works over the whole die: on route_9's routed
-# database it left 9,417 violations against the route stage's 569 and setup
-# at -643.1 ps against -139.9 ps (runs/eco_2.rst). A threshold-swap-only
-# round (ECO_SETUP_SEQUENCE = vt_swap, ECO_REPAIR_DESIGN = 0) needs neither
-# router. Run eco_3 opened 1,070 nets because the incremental global route
-# dropped the wires of the swapped cells' nets. Without its end the wires
-# were still lost in run eco_4, whose wire check (FLW-0140) stopped the
-# stage, so the flow leaves the repair out (0 iterations: the stage extracts
-# and reports).
-export ECO_SETUP_ITERATIONS ?= 0
-export ECO_HOLD_ITERATIONS ?= 0
-export ECO_HOLD_BUFFER_PERCENT = 2
-# the setup repair's moves, and whether slew is repaired first (buffers)
-export ECO_SETUP_SEQUENCE ?= vt_swap
-export ECO_REPAIR_DESIGN ?= 0
-export ECO_SLEW_MARGIN = 0
-export ECO_CAP_MARGIN = 0
-# untouched cells within this many um of a new or resized cell may move in
-# its legalization
-export ECO_PLACE_WINDOW = 1
-export ECO_GRT_ITERATIONS = 10
-# The ECO's detailed route keeps the routed wires, but its iteration 0 works
-# over the whole die and counted 55,904 violations at 60% on route_8's
-# database (runs/eco_1.rst), so it gets as many iterations as the route stage.
-export ECO_ROUTE_END_ITERATION ?= $(DETAILED_ROUTE_END_ITERATION)
-export ECO_ROUTE_ATTEMPTS = 3
-# the flow clears its own margins before the route stage, so the ECO has its
-# own; on extracted wires setup needs none
-export ECO_SETUP_MARGIN = 0
+# The stage swaps cells between the flavours of one footprint by odb, so no
+# wire changes. The resizer's swaps went through the global router, which
+# dropped the wires of 1,070 nets (runs eco_3 and eco_4).
+export ECO_FLAVOURS = R L SL
+export ECO_SETUP_PASSES ?= 6
+export ECO_HOLD_PASSES ?= 4
+# failing endpoints whose worst path a pass walks, in each path group
+export ECO_PATHS = 2000
+# the specification's bound on the fastest flavour's share of the cells
+export ECO_FASTEST_PERCENT = 32
+# hold slack (ps) that a cell keeps at every corner to be made faster, and
+# setup slack at the slow corner to be made slower
+export ECO_SETUP_HOLD_ROOM = 5
+export ECO_HOLD_SETUP_ROOM = 20
+# the notch revision's setup repair (flow/notch.tcl)
 export ECO_TNS_PERCENT = $(TNS_END_PERCENT)
-export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl

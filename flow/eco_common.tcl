@@ -1,11 +1,11 @@
 # Procedures of the ECO stage (flow/eco_route.tcl). ORFS sources hooks inside
 # a procedure, so what they share is global.
+set ::eco_flow_dir [file dirname [info script]]
 
-# Extracts the routed wires of a written database and reads them at both
-# corners: with one read_spef for all corners the fast corner's hold was seen
-# 6 ps off. extract_parasitics drops the detailed router's patches from the
-# database that it runs on, so it runs in a session of its own on the
-# written database, and the database of this stage keeps its patches.
+# Extracts the routed wires of a written database into a SPEF.
+# extract_parasitics drops the detailed router's patches from the database
+# that it runs on, so it runs in a session of its own on the written
+# database, and the database of this stage keeps its patches.
 proc eco_extract { odb spef } {
   set script [file rootname $spef]_extract.tcl
   set out [open $script w]
@@ -22,9 +22,6 @@ proc eco_extract { odb spef } {
   }
   if { ![file exists $spef] || [file size $spef] == 0 } {
     utl::error FLW 94 "extraction of $odb wrote no SPEF; see $log"
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
   }
 }
 
@@ -146,65 +143,6 @@ proc eco_touched_nets { block before } {
   return $found
 }
 
-# setup and hold WNS and TNS (ps) at each corner, and the electrical misses
-proc eco_figures { } {
-  set figures {}
-  foreach scene [get_scenes] {
-    dict set figures $scene setup_wns [eco_ps [sta::worst_slack_scene $scene max]]
-    dict set figures $scene setup_tns [eco_ps [sta::total_negative_slack_scene_cmd $scene max]]
-    dict set figures $scene hold_wns [eco_ps [sta::worst_slack_scene $scene min]]
-    dict set figures $scene hold_tns [eco_ps [sta::total_negative_slack_scene_cmd $scene min]]
-  }
-  # the counts need the checks' preamble that report_check_types runs
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > /dev/null
-  dict set figures all slew [sta::max_slew_violation_count]
-  dict set figures all capacitance [sta::max_capacitance_violation_count]
-  dict set figures all fanout [sta::max_fanout_violation_count]
-  return $figures
-}
-
-proc eco_ps { seconds } {
-  return [format %.1f [expr { $seconds * 1e12 }]]
-}
-
-# counts of instances added, removed, resized (footprint), swapped (same
-# footprint) and moved since the snapshot
-proc eco_changes { before } {
-  set insts [lindex $before 0]
-  set changes [dict create added 0 removed 0 resized 0 swapped 0 moved 0]
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    dict set names $name 1
-    if { ![dict exists $insts $name] } {
-      dict incr changes added
-      continue
-    }
-    lassign [dict get $insts $name] master x y
-    set now [[$inst getMaster] getName]
-    if { $master != $now } {
-      if { [eco_same_footprint $master $now] } {
-        dict incr changes swapped
-      } else {
-        dict incr changes resized
-      }
-    }
-    if { [list $x $y] != [$inst getLocation] } {
-      dict incr changes moved
-    }
-  }
-  dict for {name _} $insts {
-    if { ![dict exists $names $name] } {
-      dict incr changes removed
-    }
-  }
-  return $changes
-}
-
-proc eco_change_line { changes } {
-  return [join [lmap {key value} $changes { list $value $key }] ", "]
-}
-
 # Locks every placed instance that is neither touched nor within window um
 # of a touched one, and returns the locked instances. Instances are binned
 # by their lower left corner in bins of the window (at least 2 um), so that
@@ -307,37 +245,203 @@ proc eco_destroy_wire { net } {
   }
 }
 
-# an instance pin by its name in the router's message (instance/pin, with
-# the instance name escaped or not)
-proc eco_find_iterm { block name } {
-  set split [string last / $name]
-  set pin [string range $name [expr { $split + 1 }] end]
-  set inst_name [string range $name 0 [expr { $split - 1 }]]
-  foreach candidate [list $inst_name [string map {\\ ""} $inst_name]] {
-    set inst [$block findInst $candidate]
-    if { $inst != "NULL" } {
-      return [$inst findITerm $pin]
-    }
-  }
-  return NULL
+
+# sessions of one corner (flow/eco_corner.tcl)
+# The stage writes each command to a file and names it on the session's
+# input, and the session writes its answer to a file and names that on its
+# output. Answers of several kilobytes written straight to the pipe came
+# back with pieces out of place. What the session logs goes to its log.
+proc eco_session_start { corner odb spef log } {
+  set ::env(ECO_CORNER) $corner
+  set ::env(ECO_ODB) $odb
+  set ::env(ECO_SPEF) $spef
+  set command [list | [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) \
+    $::eco_flow_dir/eco_corner.tcl 2>@1]
+  set channel [open $command r+]
+  fconfigure $channel -buffering line
+  dict set ::eco_sessions $corner [list $channel [open $log w] [file rootname $log]]
+  eco_ask $corner eco_ready
 }
 
-proc eco_summary { file before after changes nets violations seconds } {
-  set out [open $file w]
-  puts $out "ECO figures, extracted parasitics (ps)"
-  puts $out [format "%-8s %-10s %10s %10s" corner figure before after]
-  dict for {scene values} $before {
-    dict for {figure value} $values {
-      puts $out [format "%-8s %-10s %10s %10s" $scene $figure $value [dict get $after $scene $figure]]
+proc eco_ask { corner command } {
+  lassign [dict get $::eco_sessions $corner] channel log base
+  set out [open $base.command w]
+  puts -nonewline $out $command
+  close $out
+  puts $channel $base.command
+  while { [gets $channel line] >= 0 } {
+    if { $line == "ECO-RESULT" || $line == "ECO-ERROR" } {
+      set in [open $base.answer]
+      set answer [read $in]
+      close $in
+      if { $line == "ECO-ERROR" } {
+        utl::error FLW 145 "ECO session $corner: $answer"
+      }
+      return $answer
+    }
+    puts $log $line
+  }
+  close $log
+  utl::error FLW 144 "ECO session $corner ended without an answer to [string range $command 0 60]"
+}
+
+proc eco_session_stop { corner } {
+  lassign [dict get $::eco_sessions $corner] channel log base
+  close $channel w
+  while { [gets $channel line] >= 0 } {
+    puts $log $line
+  }
+  close $channel
+  close $log
+  file delete $base.command $base.answer
+  dict unset ::eco_sessions $corner
+}
+
+# setup and hold at each corner: WNS and TNS in ps, and failing endpoints
+proc eco_corner_figures { } {
+  set figures {}
+  dict for {corner _} $::eco_sessions {
+    dict set figures $corner [eco_ask $corner eco_figures]
+  }
+  return $figures
+}
+
+proc eco_figure { figures corner name } {
+  set index [lsearch {setup_wns setup_tns setup_ends hold_wns hold_tns hold_ends} $name]
+  return [lindex [dict get $figures $corner] $index]
+}
+
+proc eco_figure_line { figures } {
+  set line {}
+  dict for {corner values} $figures {
+    lassign $values setup_wns setup_tns setup_ends hold_wns hold_tns hold_ends
+    lappend line "$corner setup $setup_wns ps / $setup_tns ps / $setup_ends, hold $hold_wns ps / $hold_tns ps / $hold_ends"
+  }
+  return [join $line "; "]
+}
+
+# threshold-voltage flavours
+# The master of the same cell one flavour faster (step 1) or slower (-1),
+# or none at the end of the range, for a dont-use cell or another footprint.
+proc eco_flavour { master step } {
+  set flavours $::env(ECO_FLAVOURS)
+  if { ![regexp {^(.*_)([A-Z]+)$} $master -> base flavour] } {
+    return ""
+  }
+  set index [lsearch -exact $flavours $flavour]
+  if { $index < 0 } {
+    return ""
+  }
+  incr index $step
+  if { $index < 0 || $index >= [llength $flavours] } {
+    return ""
+  }
+  set name $base[lindex $flavours $index]
+  if { [[ord::get_db] findMaster $name] == "NULL" } {
+    return ""
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern $name] } {
+      return ""
     }
   }
-  puts $out "instances: [eco_change_line $changes]"
-  puts $out "nets rerouted: $nets"
-  if { $violations == "not run" } {
-    puts $out "detailed route: not run (no wire changed; the route stage's violations stand)"
-  } else {
-    puts $out "detailed route violations after the ECO: $violations"
+  if { ![eco_same_footprint $master $name] } {
+    return ""
   }
+  return $name
+}
+
+# standard cells, without fill and tap cells: instance name -> master
+proc eco_masters { block } {
+  set masters {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isCore] && [$master getType] ni {CORE_SPACER CORE_WELLTAP} } {
+      dict set masters [$inst getName] [$master getName]
+    }
+  }
+  return $masters
+}
+
+# the master that a standard cell may take one flavour faster or slower, or
+# none (another cell, the end of the range, or a cell not to be touched)
+proc eco_next { block masters name step } {
+  if { ![dict exists $masters $name] || [[$block findInst $name] isDoNotTouch] } {
+    return ""
+  }
+  return [eco_flavour [dict get $masters $name] $step]
+}
+
+# the share of the fastest flavour among the standard cells, counted as
+# scripts/check_utilization_slvt.sh counts it: {fastest cells}
+proc eco_fastest_count { masters } {
+  set fastest [lindex $::env(ECO_FLAVOURS) end]
+  set count 0
+  dict for {name master} $masters {
+    if { [string match *_$fastest $master] } {
+      incr count
+    }
+  }
+  return [list $count [dict size $masters]]
+}
+
+proc eco_check_fastest { block limit } {
+  lassign [eco_fastest_count [eco_masters $block]] count cells
+  set share [expr { 100.0 * $count / $cells }]
+  if { $share > $limit } {
+    utl::error FLW 143 [format "ECO: %d of %d cells in the fastest flavour, %.2f%% over %s%%" \
+      $count $cells $share $limit]
+  }
+  utl::info FLW 148 [format "ECO: %d of %d cells in the fastest flavour, %.2f%% (at most %s%%)" \
+    $count $cells $share $limit]
+}
+
+# Swaps the masters of this session's instances (name -> master). A master
+# of another footprint stops the stage, since its pins would miss the wires.
+proc eco_swap { block swaps } {
+  dict for {name master} $swaps {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      utl::error FLW 142 "ECO swap: no instance $name"
+    }
+    set old [[$inst getMaster] getName]
+    if { [[ord::get_db] findMaster $master] == "NULL" || ![eco_same_footprint $old $master] } {
+      utl::error FLW 142 "ECO swap: $master is not of the footprint of $old ($name)"
+    }
+    if { ![$inst swapMaster [[ord::get_db] findMaster $master]] } {
+      utl::error FLW 142 "ECO swap of $name to $master failed"
+    }
+  }
+}
+
+# A hold pass stands when it lowers the hold TNS over all corners and leaves
+# setup WNS and TNS at the slow corner as they were or better.
+proc eco_hold_better { before after slow } {
+  set gain 0
+  dict for {corner _} $before {
+    set gain [expr { $gain + [eco_figure $after $corner hold_tns] - [eco_figure $before $corner hold_tns] }]
+  }
+  foreach name {setup_wns setup_tns} {
+    if { [eco_figure $after $slow $name] < [eco_figure $before $slow $name] } {
+      return 0
+    }
+  }
+  return [expr { $gain > 0 }]
+}
+
+proc eco_summary { file before after swapped faster seconds } {
+  set out [open $file w]
+  puts $out "ECO figures, extracted parasitics, one session a corner (ps)"
+  puts $out [format "%-6s %-10s %10s %10s" corner figure before after]
+  dict for {corner values} $before {
+    foreach name {setup_wns setup_tns setup_ends hold_wns hold_tns hold_ends} {
+      puts $out [format "%-6s %-10s %10s %10s" $corner $name [eco_figure $before $corner $name] \
+        [eco_figure $after $corner $name]]
+    }
+  }
+  puts $out "cells swapped: $swapped, $faster faster, [expr { $swapped - $faster }] slower"
+  lassign [eco_fastest_count [eco_masters [ord::get_db_block]]] count cells
+  puts $out [format "fastest flavour: %d of %d cells, %.2f%%" $count $cells [expr { 100.0 * $count / $cells }]]
   puts $out "ECO time: $seconds s"
   close $out
   set in [open $file]
@@ -345,35 +449,18 @@ proc eco_summary { file before after changes nets violations seconds } {
   close $in
 }
 
-# Runs the detailed route and returns its last count of violations.
-# DRT-1231 (a pin without an access point) can stop the route on nets that
-# were not touched (route_8's database: a scan enable pin 22 min into
-# iteration 0): those nets lose their wires too and the route runs again.
-proc eco_detailed_route { block arguments } {
-  for { set attempt 1 } { 1 } { incr attempt } {
-    set failed [catch { tee -variable log [list detailed_route {*}$arguments] } message]
-    if { !$failed } {
-      break
-    }
-    # no lazy quantifier: after one, Tcl makes every quantifier lazy
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) } $log]
-    if { [llength $pins] == 0 || $attempt == $::env(ECO_ROUTE_ATTEMPTS) } {
-      utl::error FLW 99 "ECO detailed route failed: $message"
-    }
-    foreach {_ pin} $pins {
-      set iterm [eco_find_iterm $block $pin]
-      if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-        utl::error FLW 100 "ECO detailed route: no net found on $pin"
+# Drops from the swaps (the name of a dict) every cell whose outputs have
+# less than room (ps) of hold slack at some corner, and returns how many.
+proc eco_hold_short { swaps_name room } {
+  upvar $swaps_name swaps
+  set short 0
+  dict for {corner _} $::eco_sessions {
+    dict for {name slack} [eco_ask $corner [list eco_output_slack min [dict keys $swaps]]] {
+      if { $slack < $room && [dict exists $swaps $name] } {
+        dict unset swaps $name
+        incr short
       }
-      utl::warn FLW 101 "ECO detailed route: $pin has no access point,\
-        [[$iterm getNet] getName] loses its wires"
-      eco_destroy_wire [$iterm getNet]
     }
   }
-  set counts [regexp -all -inline {Number of violations = (\d+)} $log]
-  if { [llength $counts] == 0 } {
-    utl::error FLW 105 "ECO detailed route reported no count of violations"
-  }
-  utl::info FLW 106 "ECO detailed route: $attempt attempt(s)"
-  return [lindex $counts end]
+  return $short
 }

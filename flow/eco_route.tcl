@@ -2,161 +2,191 @@
 # (PRE_FILLCELL_TCL) after it has read 5_2_route.odb and before the fill
 # cells go in, so that a change here reruns only this step.
 #
-# The tree stage repairs setup and hold on placement parasitics; this stage
-# times the routed wires (extracted, both corners) and repairs what is left:
-# slew, capacitance and fanout, then setup, then hold. New and resized cells
-# and their neighbours within ECO_PLACE_WINDOW move in legalization, the nets
-# whose pins changed or moved lose their wires, and the global and detailed
-# routers route those nets again. The other nets keep their wires, but the
-# detailed router's first iteration works over the whole die.
+# The stage swaps cells between the threshold-voltage flavours of one
+# footprint: faster on the worst setup paths at the slow corner, slower on
+# hold paths with setup room. A swap keeps every pin shape and wire, so no
+# router runs, and the resizer is left out: its swaps go through the global
+# router, which dropped the swapped cells' wires (runs/eco_4.rst). Timing
+# comes from a session of each corner on the extracted wires.
 source [file dirname [info script]]/eco_common.tcl
 
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-
-# timing before
-# The placement estimate goes first and the extracted wires over it: the
-# repairs then keep the extracted wires of unchanged nets and estimate only
-# the nets that they change. Without it they ran on wire load models
-# (EST-0027), with no wire on changed nets.
-estimate_parasitics -placement
-eco_extract $results/5_2_route.odb $results/5_2_route.spef
-set ::eco_before_figures [eco_figures]
-eco_report "before the ECO" $reports/eco_before.rpt
-
-if { $::env(ECO_SETUP_ITERATIONS) == 0 && $::env(ECO_HOLD_ITERATIONS) == 0 } {
-  utl::info FLW 90 "ECO stage left out (no iterations)"
-  return
-}
-
 set start [clock seconds]
-set before [eco_snapshot]
+
+# extraction
+# Swaps change no wire and no pin shape, so the routed database's SPEF
+# stands for the swapped one: it is extracted once, and the wire check
+# below holds every routed net to its shapes.
+eco_extract $results/5_2_route.odb $results/5_2_route.spef
+
+# one session a corner
+foreach corner $::env(CORNERS) {
+  eco_session_start $corner $results/5_2_route.odb $results/5_2_route.spef \
+    $::env(LOG_DIR)/5_3_eco_$corner.log
+  eco_ask $corner [list eco_session_report "before the ECO" $reports/eco_before_$corner.rpt]
+}
+set before [eco_corner_figures]
+utl::info FLW 146 "ECO before: [eco_figure_line $before]"
+
+set masters [eco_masters $block]
+set original $masters
 set wires_before [eco_wire_counts $block]
+set slow [lindex $::env(CORNERS) 0]
+set figures $before
 
-# The incremental global route drops the routed wires of every net on a
-# swapped cell when it routes the dirty nets again (1,052 nets of 426
-# swapped cells on route_10's database, runs/eco_4.rst). A swap-only round
-# does not end it, but on route_10's database the wires were gone before
-# the end as well, and the wire check below stopped the stage (run eco_4).
-# It must start: without it the router's callback on a swapped cell crashed
-# (signal 11 in GlobalRouter::addDirtyNet).
-set swap_only [expr { !$::env(ECO_REPAIR_DESIGN) && $::env(ECO_SETUP_SEQUENCE) == "vt_swap"
-                      && $::env(ECO_HOLD_ITERATIONS) == 0 }]
-global_route -start_incremental -allow_congestion
-
-# slew, capacitance and fanout (left out for a threshold-swap-only round,
-# ECO_REPAIR_DESIGN = 0, which then needs no new wires)
-if { $::env(ECO_REPAIR_DESIGN) } {
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-}
-
-# Setup by sizing, threshold swaps and pin swaps only: with buffering the
-# repair stopped on RSZ-0074 (a changed net's global route reached one of
-# its 40 pins) on route_5's database after 60 moves. -max_iterations does
-# not bound the moves in all (1,025 resized at 5 on route_8's database), so
-# ECO_TNS_PERCENT bounds the endpoints as well.
-if { $::env(ECO_SETUP_ITERATIONS) > 0 } {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -repair_tns $::env(ECO_TNS_PERCENT) -max_iterations $::env(ECO_SETUP_ITERATIONS) \
-    -sequence $::env(ECO_SETUP_SEQUENCE) -skip_buffering -skip_gate_cloning -skip_last_gasp \
-    -verbose
-}
-# -max_iterations bounds the passes over all failing endpoints. The buffer
-# bound did not hold on route_8's database (1,592 buffers at 2%, about
-# 1,080); where it ends the repair with RSZ-0060, the buffers placed until
-# then stay.
-if { $::env(ECO_HOLD_ITERATIONS) > 0 } {
-  if { [catch { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-                  -max_iterations $::env(ECO_HOLD_ITERATIONS) \
-                  -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose } message] } {
-    if { ![string match *RSZ-0060* $message] } {
-      error $message
+# setup at the slow corner
+# Each pass makes the cells on the worst path to every failing endpoint one
+# flavour faster, within the fastest flavour's share, and leaves out cells
+# whose outputs keep less than ECO_SETUP_HOLD_ROOM of hold slack at a corner.
+# Cells that then fail hold go back and stay out of later passes. A pass
+# that does not lower the setup TNS is taken back and ends the round.
+lassign [eco_fastest_count $masters] fastest cells
+set fastest_limit [expr { int($::env(ECO_FASTEST_PERCENT) * $cells / 100) }]
+set fastest_flavour [lindex $::env(ECO_FLAVOURS) end]
+set refused {}
+for { set pass 1 } { $pass <= $::env(ECO_SETUP_PASSES) } { incr pass } {
+  set swaps {}
+  foreach name [eco_ask $slow [list eco_path_cells max $::env(ECO_PATHS)]] {
+    set master [eco_next $block $masters $name 1]
+    if { $master == "" || [dict exists $refused $name] } {
+      continue
     }
-    utl::warn FLW 104 "ECO hold repair stopped at its buffer bound ($::env(ECO_HOLD_BUFFER_PERCENT)%)"
+    if { [string match *_$fastest_flavour $master] } {
+      if { $fastest >= $fastest_limit } {
+        continue
+      }
+      incr fastest
+    }
+    dict set swaps $name $master
   }
-}
-set repaired [eco_changes $before]
-utl::info FLW 97 "ECO repair: [eco_change_line $repaired], [expr {[clock seconds] - $start}] s"
-
-# legalization
-# Upsized registers found no free site among locked neighbours (DPL-0036 on
-# route_7's database), so the untouched cells within the window around each
-# changed cell move too, and the window doubles if legalization still fails.
-set touched [eco_touched $before]
-set window $::env(ECO_PLACE_WINDOW)
-set placed 0
-foreach scale {1 2 4} {
-  set locked [eco_lock_outside $touched [expr {$window * $scale}]]
-  set failed [catch { detailed_placement } message]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  if { !$failed } {
-    set placed 1
+  set short [eco_hold_short swaps $::env(ECO_SETUP_HOLD_ROOM)]
+  if { [dict size $swaps] == 0 } {
+    utl::info FLW 147 "ECO setup pass $pass: no cell to swap ($short short of hold room)"
     break
   }
-  utl::warn FLW 95 "ECO legalization within [expr {$window * $scale}] um failed: $message"
-}
-if { !$placed } {
-  utl::error FLW 96 "ECO legalization failed within [expr {$window * 4}] um of the changed cells"
-}
-check_placement -verbose
-global_connect
-set changes [eco_changes $before]
-utl::info FLW 98 "ECO after legalization: [eco_change_line $changes]"
+  set undo [dict filter $masters script {name master} { dict exists $swaps $name }]
+  foreach corner $::env(CORNERS) {
+    eco_ask $corner [list eco_session_swap $swaps]
+  }
 
-# wires of every net on a pin that changed or moved go, and both routers
-# route those nets again
-set nets [eco_touched_nets $block $before]
-foreach net $nets {
-  eco_destroy_wire $net
-}
-utl::info FLW 91 "ECO: [llength $nets] nets rerouted"
-# The incremental global route takes over 20 minutes for 8,000 nets on
-# route_8's database whether it has 2, 10 or 50 congestion iterations; the
-# ECO keeps the route stage's bound.
-if { !$swap_only } {
-  global_route -end_incremental -congestion_iterations $::env(ECO_GRT_ITERATIONS) -allow_congestion
-}
-write_db $results/5_2_route_eco_placed.odb
-
-# A round that only swapped threshold voltages moved no pin and no wire:
-# the detailed route, which works over the whole die, is left out.
-if { [llength $nets] == 0 } {
-  utl::info FLW 139 "ECO: no net changed, the routed wires stand"
-  set ::eco_route_violations "not run"
-  eco_check_wires $block $wires_before 1
-  write_db $results/5_2_route_eco.odb
-  eco_extract $results/5_2_route_eco.odb $results/5_2_route_eco.spef
-  set ::eco_after_figures [eco_figures]
-  eco_report "after the ECO" $reports/eco_after.rpt
-  eco_summary $reports/eco_summary.rpt $::eco_before_figures $::eco_after_figures $changes \
-    0 "not run" [expr {[clock seconds] - $start}]
-  return
+  # Cells that now fail hold at a corner go back: several faster cells on
+  # one short path can take more than each one's room.
+  set kept $swaps
+  set failing [eco_hold_short kept 0]
+  set back [dict filter $undo script {name master} { expr { ![dict exists $kept $name] } }]
+  foreach corner $::env(CORNERS) {
+    eco_ask $corner [list eco_session_swap $back]
+  }
+  set refused [dict merge $refused $back]
+  set swaps $kept
+  set now [eco_corner_figures]
+  set gain [expr { [eco_figure $now $slow setup_tns] - [eco_figure $figures $slow setup_tns] }]
+  utl::info FLW 147 "ECO setup pass $pass: [dict size $swaps] cells faster ($short short of hold\
+    room, $failing taken back for hold), setup TNS gain $gain ps; [eco_figure_line $now]"
+  if { $gain <= 0 } {
+    foreach corner $::env(CORNERS) {
+      eco_ask $corner [list eco_session_swap [dict filter $undo script {name master} { dict exists $swaps $name }]]
+    }
+    utl::info FLW 147 "ECO setup pass $pass taken back"
+    lassign [eco_fastest_count $masters] fastest cells
+    break
+  }
+  set masters [dict merge $masters $swaps]
+  lassign [eco_fastest_count $masters] fastest cells
+  set figures $now
 }
 
-set arguments [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 \
-  -output_drc $reports/5_2_route_eco_drc.rpt -output_maze $results/maze_eco.log]
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+# hold at every corner
+# Each pass makes the cells on the worst path to every hold-failing
+# endpoint one flavour slower where their outputs keep ECO_HOLD_SETUP_ROOM
+# of setup slack at the slow corner. A pass must lower the hold TNS of the
+# corners without a worse setup WNS or TNS at the slow corner; otherwise
+# its cells that now fail setup are taken back and stay out of later
+# passes, and if that is not enough, the whole pass, which ends the round.
+set refused {}
+for { set pass 1 } { $pass <= $::env(ECO_HOLD_PASSES) } { incr pass } {
+  set swaps {}
+  foreach corner $::env(CORNERS) {
+    foreach name [eco_ask $corner [list eco_path_cells min $::env(ECO_PATHS)]] {
+      set master [eco_next $block $masters $name -1]
+      if { $master != "" && ![dict exists $refused $name] } {
+        dict set swaps $name $master
+      }
+    }
+  }
+  set short 0
+  dict for {name slack} [eco_ask $slow [list eco_output_slack max [dict keys $swaps]]] {
+    if { $slack < $::env(ECO_HOLD_SETUP_ROOM) } {
+      dict unset swaps $name
+      incr short
+    }
+  }
+  if { [dict size $swaps] == 0 } {
+    utl::info FLW 149 "ECO hold pass $pass: no cell to swap ($short short of setup room)"
+    break
+  }
+  set undo [dict filter $masters script {name master} { dict exists $swaps $name }]
+  foreach corner $::env(CORNERS) {
+    eco_ask $corner [list eco_session_swap $swaps]
+  }
+  set now [eco_corner_figures]
+  utl::info FLW 149 "ECO hold pass $pass: [dict size $swaps] cells slower ($short short of\
+    setup room); [eco_figure_line $now]"
+  if { ![eco_hold_better $figures $now $slow] } {
+    set failing [dict filter [eco_ask $slow [list eco_output_slack max [dict keys $swaps]]] \
+                   script {name slack} { expr { $slack < 0 } }]
+    set back [dict filter $undo script {name master} { dict exists $failing $name }]
+    foreach corner $::env(CORNERS) {
+      eco_ask $corner [list eco_session_swap $back]
+    }
+    set refused [dict merge $refused $back]
+    set swaps [dict filter $swaps script {name master} { expr { ![dict exists $back $name] } }]
+    set now [eco_corner_figures]
+    utl::info FLW 149 "ECO hold pass $pass: [dict size $back] cells that fail setup taken\
+      back; [eco_figure_line $now]"
+  }
+  if { ![eco_hold_better $figures $now $slow] } {
+    set undo [dict filter $undo script {name master} { dict exists $swaps $name }]
+    foreach corner $::env(CORNERS) {
+      eco_ask $corner [list eco_session_swap $undo]
+    }
+    utl::info FLW 149 "ECO hold pass $pass taken back"
+    break
+  }
+  set masters [dict merge $masters $swaps]
+  set figures $now
+}
 
-set ::eco_route_violations [eco_detailed_route $block $arguments]
-utl::info FLW 102 "ECO detailed route: $::eco_route_violations violations"
-
-# timing after, on the written database
-eco_check_wires $block $wires_before 0
+# the swaps on this database
+set swaps [dict filter $masters script {name master} { expr { $master ne [dict get $original $name] } }]
+eco_swap $block $swaps
+set faster 0
+dict for {name master} $swaps {
+  set from [lsearch $::env(ECO_FLAVOURS) [lindex [split [dict get $original $name] _] end]]
+  set to [lsearch $::env(ECO_FLAVOURS) [lindex [split $master _] end]]
+  if { $to > $from } {
+    incr faster
+  }
+}
+utl::info FLW 107 "ECO: [dict size $swaps] cells swapped, $faster faster and\
+  [expr { [dict size $swaps] - $faster }] slower"
+eco_check_wires $block $wires_before 1
+eco_check_fastest $block $::env(ECO_FASTEST_PERCENT)
 write_db $results/5_2_route_eco.odb
-eco_extract $results/5_2_route_eco.odb $results/5_2_route_eco.spef
-set ::eco_after_figures [eco_figures]
-eco_report "after the ECO" $reports/eco_after.rpt
-eco_summary $reports/eco_summary.rpt $::eco_before_figures $::eco_after_figures $changes \
-  [llength $nets] $::eco_route_violations [expr {[clock seconds] - $start}]
+
+# timing after, in new sessions on the written database
+foreach corner $::env(CORNERS) {
+  eco_session_stop $corner
+  eco_session_start $corner $results/5_2_route_eco.odb $results/5_2_route.spef \
+    $::env(LOG_DIR)/5_3_eco_${corner}_after.log
+  eco_ask $corner [list eco_session_report "after the ECO" $reports/eco_after_$corner.rpt]
+}
+set after [eco_corner_figures]
+utl::info FLW 146 "ECO after: [eco_figure_line $after]"
+foreach corner $::env(CORNERS) {
+  eco_session_stop $corner
+}
+eco_summary $reports/eco_summary.rpt $before $after [dict size $swaps] $faster \
+  [expr { [clock seconds] - $start }]

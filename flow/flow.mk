@@ -43,7 +43,7 @@ PLACE_HOOKS := flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_common.
 CTS_HOOKS := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tcl flow/scan_enable.sdc \
 	flow/scan_restitch.tcl flow/scan_common.tcl
 ROUTE_HOOKS := flow/global_route.tcl flow/notch_blockage.tcl flow/scan_repair.tcl flow/hold_mend.tcl
-ECO_HOOKS := flow/eco_route.tcl flow/eco_common.tcl
+ECO_HOOKS := flow/eco_route.tcl flow/eco_common.tcl flow/eco_corner.tcl
 FINAL_HOOKS := flow/final_report_pre.tcl flow/final_report_post.tcl
 
 # each stage reads its own sections of flow/config.mk; the design's settings
@@ -286,3 +286,14 @@ eco-wire-case:
 		> $(FLOW_WORK)/cases/eco_wire_lost.log 2>&1 || { tail -5 $(FLOW_WORK)/cases/eco_wire_lost.log; exit 1; }
 	@grep -q "rejected the database" $(FLOW_WORK)/cases/eco_wire_lost.log
 	@tail -1 $(FLOW_WORK)/cases/eco_wire_lost.log
+
+# the ECO swap's footprint check and its share of the fastest flavour
+.PHONY: eco-swap-case
+eco-swap-case:
+	@mkdir -p $(FLOW_WORK)/cases
+	@ODB=$(FLOW_RESULTS)/5_2_route.odb ECO_FLAVOURS="$(call config_value,ECO_FLAVOURS)" \
+		ECO_FASTEST_PERCENT=$(call config_value,ECO_FASTEST_PERCENT) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+		openroad -exit -no_init -threads 1 tests/cases/eco_swap_bad.tcl \
+		> $(FLOW_WORK)/cases/eco_swap_bad.log 2>&1 || { tail -5 $(FLOW_WORK)/cases/eco_swap_bad.log; exit 1; }
+	@grep -q "rejected both bad inputs" $(FLOW_WORK)/cases/eco_swap_bad.log
+	@tail -1 $(FLOW_WORK)/cases/eco_swap_bad.log

@@ -1,0 +1,103 @@
+# A session of one corner for the ECO stage (flow/eco_route.tcl), on the
+# routed database and its extracted wires, which answers the stage's
+# commands (eco_ask in flow/eco_common.tcl).
+source [file dirname [info script]]/eco_common.tcl
+
+# One corner's libraries only: with both read, the slow libraries' cells
+# bind the netlist, and the fast corner takes their arcs wherever the
+# fast view's arcs do not match (STA-1111 on the RVT XOR, XNOR and HA cells).
+set corner $::env(ECO_CORNER)
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $lib
+}
+read_db $::env(ECO_ODB)
+read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+read_spef -corner $corner $::env(ECO_SPEF)
+set block [ord::get_db_block]
+
+proc eco_ready { } {
+  return [llength [get_cells *]]
+}
+
+proc eco_figures { } {
+  set figures {}
+  foreach min_max {max min} {
+    lappend figures [format %.1f [expr { [sta::worst_slack_cmd $min_max] * 1e12 }]] \
+      [format %.1f [expr { [sta::total_negative_slack_cmd $min_max] * 1e12 }]] \
+      [sta::endpoint_violation_count $min_max]
+  }
+  return $figures
+}
+
+# The instances that drive a point of the worst path to each failing
+# endpoint, worst first. The paths' points are read before any slack is
+# asked for: a new query of slacks leaves the paths' points dangling.
+proc eco_path_cells { min_max count } {
+  set iterms {}
+  foreach end [find_timing_paths -path_delay $min_max -group_path_count $count \
+                 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    foreach point [get_property $end points] {
+      lappend iterms [sta::sta_to_db_pin [get_property $point pin]]
+    }
+  }
+  set cells {}
+  foreach iterm $iterms {
+    if { $iterm != "NULL" && [$iterm isOutputSignal] } {
+      dict set cells [[$iterm getInst] getName] 1
+    }
+  }
+  return [dict keys $cells]
+}
+
+# worst slack (ps) at the outputs of each instance, as name -> slack
+proc eco_output_slack { min_max names } {
+  set slacks {}
+  foreach name $names {
+    set worst 1e9
+    foreach iterm [[$::block findInst $name] getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        set pin [sta::find_pin $name/[[$iterm getMTerm] getName]]
+        set slack [get_property $pin slack_$min_max]
+        if { [string is double -strict $slack] } {
+          set worst [expr { min($worst, $slack) }]
+        }
+      }
+    }
+    dict set slacks $name $worst
+  }
+  return $slacks
+}
+
+# Every swap ends in a full update of the delays. In a probe on the tree's
+# database with estimated wires, the incremental update after swaps and
+# swaps taken back left the worst slack at -854 ps at the fast corner while
+# no path failed.
+proc eco_session_swap { swaps } {
+  eco_swap $::block $swaps
+  sta::delays_invalid
+  return [dict size $swaps]
+}
+
+proc eco_session_report { title file } {
+  eco_report "$title at $::corner" $file
+  return $file
+}
+
+# commands
+# Each line names a file with a command, and the answer goes to a file
+# beside it. The line that says so starts a line of its own after whatever
+# the tools left unfinished on the line before.
+while { [gets stdin file] >= 0 } {
+  set in [open $file]
+  set command [read $in]
+  close $in
+  set failed [catch { uplevel #0 $command } answer]
+  set out [open [file rootname $file].answer w]
+  puts -nonewline $out $answer
+  close $out
+  puts [expr { $failed ? "\nECO-ERROR" : "\nECO-RESULT" }]
+  flush stdout
+}
