@@ -3,9 +3,7 @@
 # commands (eco_ask in flow/eco_common.tcl).
 source [file dirname [info script]]/eco_common.tcl
 
-# One corner's libraries only: with both read, the slow libraries' cells
-# bind the netlist, and the fast corner takes their arcs wherever the
-# fast view's arcs do not match (STA-1111 on the RVT XOR, XNOR and HA cells).
+# one corner's libraries only, as sign-off times each corner
 set corner $::env(ECO_CORNER)
 define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
