@@ -74,8 +74,10 @@ proc eco_output_slack { min_max names } {
 # swaps taken back left the worst slack at -854 ps at the fast corner while
 # no path failed.
 proc eco_session_swap { swaps } {
-  eco_swap $::block $swaps
-  sta::delays_invalid
+  if { [dict size $swaps] > 0 } {
+    eco_swap $::block $swaps
+    sta::delays_invalid
+  }
   return [dict size $swaps]
 }
 
