@@ -82,7 +82,7 @@ for { set pass 1 } { $pass <= $::env(ECO_SETUP_PASSES) } { incr pass } {
   set refused [dict merge $refused $back]
   set swaps $kept
   set now [eco_corner_figures]
-  set gain [expr { [eco_figure $now $slow setup_tns] - [eco_figure $figures $slow setup_tns] }]
+  set gain [format %.1f [expr { [eco_figure $now $slow setup_tns] - [eco_figure $figures $slow setup_tns] }]]
   utl::info FLW 147 "ECO setup pass $pass: [dict size $swaps] cells faster ($short short of hold\
     room, $failing taken back for hold), setup TNS gain $gain ps; [eco_figure_line $now]"
   if { $gain <= 0 } {
