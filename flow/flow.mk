@@ -282,6 +282,7 @@ clock-cases:
 # the ECO stage's wire check must stop on a routed database that lost one wire
 .PHONY: eco-wire-case
 eco-wire-case:
+	@mkdir -p $(FLOW_WORK)/cases
 	@ODB=$(FLOW_RESULTS)/5_2_route.odb openroad -exit -no_init -threads 1 tests/cases/eco_wire_lost.tcl \
 		> $(FLOW_WORK)/cases/eco_wire_lost.log 2>&1 || { tail -5 $(FLOW_WORK)/cases/eco_wire_lost.log; exit 1; }
 	@grep -q "rejected the database" $(FLOW_WORK)/cases/eco_wire_lost.log
