@@ -538,6 +538,16 @@ did not reach.
      - `-`
      - `-`
      - `-`
+   * - :doc:`eco_5`
+     - route_11's routed database, the ECO stage's own threshold-voltage
+       round (400 swaps, no wire changed), to the final database
+     - -8.0
+     - -0.01
+     - -5.4
+     - `-`
+     - `-`
+     - `-`
+     - `-`
 
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_9's base: legalized and checked, repair stopped) and :doc:`notch_2`
