@@ -120,11 +120,25 @@ eco-swap-case``, ``tests/cases/eco_swap_bad.tcl``) on ``5_2_route.odb``::
 
 and the wire check as before (``make eco-wire-case``).
 
+Sign-off
+========
+
+``signoff run signoff/emmet_fcc.toml -j 2 --only parasitics,slack,electrical``
+on ``6_final.odb`` (its own extraction, a session a corner) found every
+loaded net with its parasitics, and the stage's figures::
+
+  PASS  parasitics   3 of 3 items passed, 269 s
+  fail setup/func/SS: -0.007998 ns (at least 0), tag.tag_way[2].tag_memory.macro/rd_out[8] to select.record[2]$_DFF_P_/D; 1 of 17654 endpoints miss, by 0.007998 ns in all
+  fail hold/func/FF: -0.005354 ns (at least 0), fill.fill_entry[2]$_DFF_P_/QN to table_entries.cancelled_now[1]$_SDFF_PN0_/SI; 4 of 17643 endpoints miss, by 0.01452 ns in all
+
+Hold passed at SS and TT in both modes. Slew was over 0.32 ns at 86 pins
+at SS, 56 at TT and 80 at FF (route_10: 122, 63 and 91); the round does
+not repair slew, and the count before it was not taken.
+
 Not checked
 ===========
 
-Sign-off was not run on the whole: no DRC or LVS of the final GDS, where
+The rest of sign-off was not run: no DRC or LVS of the final GDS, where
 the swapped cells bring their own threshold-voltage implant shapes, no
-power (SL leaks more), and no run of the notch revision, whose stages read
-``flow/eco_common.tcl`` and will run again. ``signoff run --only
-parasitics,slack,electrical`` on ``6_final.odb``: see below.
+clock check, no power (SL leaks more), and no run of the notch revision,
+whose stages read ``flow/eco_common.tcl`` and will run again.
