@@ -73,6 +73,12 @@ From the stage's log (``5_3_fillcell.log``)::
   [INFO FLW-0141] ECO: all 49792 routed nets keep their wires
   [INFO FLW-0148] ECO: 5522 of 48052 cells in the fastest flavour, 11.49% (at most 32%)
 
+By flavour, from the masters of ``5_2_route.odb`` and
+``5_2_route_eco.odb``, the round made 273 cells R to L, 96 L to SL and 6
+R to SL, and 12 L to R and 13 SL to L. Among them are the reset
+synchronizer's output register ``core_reset_sync/reset_out_n`` and the
+inverter after it, both now SL.
+
 The stage took 240 s. The SL share is the one that
 ``scripts/check_utilization_slvt.sh`` gives on ``5_2_route.odb`` and
 ``6_final.odb`` (PASS both), and the 49,792 routed nets of
@@ -140,5 +146,6 @@ Not checked
 
 The rest of sign-off was not run: no DRC or LVS of the final GDS, where
 the swapped cells bring their own threshold-voltage implant shapes, no
-clock check, no power (SL leaks more), and no run of the notch revision,
+clock check, no crossings check on the swapped synchronizer register, no
+power (SL leaks more), and no run of the notch revision,
 whose stages read ``flow/eco_common.tcl`` and will run again.
