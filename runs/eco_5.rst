@@ -147,5 +147,5 @@ Not checked
 The rest of sign-off was not run: no DRC or LVS of the final GDS, where
 the swapped cells bring their own threshold-voltage implant shapes, no
 clock check, no crossings check on the swapped synchronizer register, no
-power (SL leaks more), and no run of the notch revision,
-whose stages read ``flow/eco_common.tcl`` and will run again.
+power (SL leaks more), and no run of the notch revision, whose stages read
+``flow/eco_common.tcl`` and will run again.
