@@ -559,6 +559,25 @@ did not reach.
      - `-`
      - `-`
      - `-`
+   * - :doc:`eco_5`
+     - route_11's routed database, the ECO stage's own threshold-voltage
+       round (400 swaps, no wire changed), to the final database
+     - -8.0
+     - -0.01
+     - -5.4
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+   * - :doc:`route_11`
+     - sign-off (full run at bb47981): routed, extracted, ``signoff run``
+     - -85.2
+     - -3.56
+     - -12.3
+     - 0
+     - 634
+     - 7,255
+     - 48,052
 
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_9's base: legalized and checked, repair stopped) and :doc:`notch_2`
