@@ -569,6 +569,16 @@ did not reach.
      - `-`
      - `-`
      - `-`
+   * - :doc:`grt_4`
+     - clock_3's tree database, global route with a wire model scaled to
+       route_11's extraction (probe, 4 threads); stopped by the route gate
+     - -122.7
+     - -7.87
+     - +13.7
+     - 0
+     - `-`
+     - `-`
+     - `-`
    * - :doc:`route_11`
      - sign-off (full run at bb47981): routed, extracted, ``signoff run``
      - -85.2
