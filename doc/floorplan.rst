@@ -299,3 +299,6 @@ technology's layer resistances, fell from 2.56% to 1.45% on VDD and stayed
 at 1.71% on VSS (estimates, typical-only SRAM views). Two strap ends that
 now stop on the rail along a data channel's top lose their M2 to M5 vias
 (PDN-0195). That rail is fed by the channel's other straps.
+
+Sign-off's IR check on run ``route_11``, the first full run with this
+grid, read 0.64% on VDD and 0.62% on VSS against 2% (estimates).

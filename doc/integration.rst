@@ -12,7 +12,8 @@ over the whole block. The block comes in two revisions, ``base`` and
 ``notch``, with the same ports, function and limits.
 
 Every figure below names the run that made it: the timing, clock and supply
-figures come from run ``route_10`` of ``base``, and the outline and pin
+figures come from run ``route_10`` of ``base`` (the IR drop from run
+``route_11``, whose grid keeps a smaller halo over the macros), and the outline and pin
 figures from run ``route_9``, whose outline and pins route_10 keeps (the
 same die and ``flow/pin_order.txt``; its macros stand up to 0.1 um lower,
 on the M4 pin tracks), on the outline of 198.72 x 198.72 um (39,490 um2 of
@@ -322,14 +323,14 @@ The straps of the south leg east of the notch edge run from y 1.071 to
 The limit on static IR drop is 2% of the supply on each rail. Drops of the
 levels add, so the block's own drop, measured from ideal supplies on its M7
 pins, takes its share of that limit, and the chip's grid down to those pins
-must stay within the rest. In run ``route_10`` the block dropped 4.58%
-(32.1 mV) on ``VDD`` at TT on the bench's workload (117.7 mW), at
-(77.22, 89.37) um, on a rail just outside the data row's halo that the
-core grid's straps do not reach (:doc:`floorplan`), and stayed within 2% on
-``VSS``. The ``VDD`` drop alone exceeds the limit, so the block does not
-meet it on that rail whatever the chip's grid adds; this is open
-(``signoff/pending``, ir). In run ``route_9`` the drops were 0.80% on
-``VDD`` and 2.04% on ``VSS``.
+must stay within the rest. In run ``route_11`` the block dropped 0.64%
+(4.45 mV) on ``VDD`` and 0.62% (4.32 mV) on ``VSS`` at TT on the bench's
+workload (117.6 mW), so the chip's grid may take up to 1.36% on ``VDD``.
+These are estimates, since the SRAM macros' power is only what their views
+and the specification's per-macro figures state. Run ``route_10``, whose
+grid kept a 1.08 um halo in y over the macros, dropped 4.58% on ``VDD`` on
+a rail along the data row's halo that the core straps did not reach
+(:doc:`floorplan`).
 
 Keep-outs
 =========
