@@ -627,7 +627,12 @@ stays under the 60 ps limit at TT.
 
 Every clock gate is an ICGx5 (LVT), since each gate drives the root of its
 own branch, up to 120 um long (the record register's gate serves both
-halves). The builder balances the gated branches against the free tree.
+halves). The builder balances the gated branches against the free tree
+with delay buffers. It takes the branch with no delay buffer as the slowest,
+which on this design is the record gate's, whose registers arrive early, so
+after the tree is built every delay buffer whose registers would all still
+arrive after the earliest register without it is taken out, and the tree's
+cells are held while the stage repairs setup and hold.
 Each macro clock pin has a BUFx12f of its own beside the pin, fed from the
 net of leaf buffers nearby whose arrival, plus that buffer's delay, lands
 nearest the registers' mean at SS. The macros are thus clocked at the
