@@ -617,7 +617,8 @@ The ``clk`` root is the ``clk`` pin on the south edge below the inner
 corner of the L. Its trunk runs from the pin to the centre of the registers'
 region, near the inner corner, and branches there as an H-tree over both legs.
 Trunk nets longer than 40 um, above the clock gates and the leaf level,
-carry a non-default rule of double width and spacing on M4 to M7, and the
+carry a non-default rule of double spacing on M4 to M7 at the minimum width
+(the kit bars even multiples of it and bends in wide wires), and the
 tree is estimated with the wire model of M5 (19 ohm/um against the
 platform's 51 for clock nets). Root and branch buffers are BUFx24, BUFx16f
 and BUFx12f, with a repeater at least every 60 um. Every leaf drives at most

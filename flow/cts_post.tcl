@@ -399,19 +399,24 @@ report_worst_slack -min
 
 # The trunk of clk (the root net and the long nets of the upper levels, which
 # drive buffers or gates rather than registers or leaf buffers) takes double
-# width and spacing on M4 to M7. The global router drops a rule where it is
-# congested and starts its iterations again each time, so the rule is kept
-# to nets over 40 um above the clock gates and the leaf level: the roots of
-# the miss table's gated branches lie in its congested rows, and 48 such
-# rounds took longer than the route. It goes on after repair, which can stop
-# with ODB-0445 on nets that carry one.
+# spacing on M4 to M7 at the layers' own width. The kit bars a width that is
+# an even multiple of the minimum and any bend in a wide wire. In run
+# route_12 the double-width trunk carried 84 of the 85 router violations
+# left (rectangle-only marks on M4 and M5), and the 80 DRC markers were all
+# of those two kinds (M4.W.3 49, M5.AUX.3 12, M5.W.3 7, M6.W.3 6, M4.AUX.3 6).
+# The global router drops a rule where it is congested and starts its
+# iterations again each time, so the rule is kept to nets over 40 um above
+# the clock gates and the leaf level: the roots of the miss table's gated
+# branches lie in its congested rows, and 48 such rounds took longer than
+# the route. It goes on after repair, which can stop with ODB-0445 on nets
+# that carry one.
 set tech [ord::get_db_tech]
 set units [$tech getDbUnitsPerMicron]
 set widths {}
 set spacings {}
 foreach name {M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr { 2.0 * [$layer getWidth] / $units }]
+  lappend widths $name [expr { double([$layer getWidth]) / $units }]
   lappend spacings $name [expr { 2.0 * [$layer getSpacing] / $units }]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
