@@ -588,6 +588,16 @@ did not reach.
      - 634
      - 7,255
      - 48,052
+   * - :doc:`route_12`
+     - sign-off (full run at 343e7a1): routed, ECO threshold swaps,
+       extracted, ``signoff run``; slack and LVS pass
+     - +2.5
+     - 0
+     - +1.8
+     - 0
+     - 86
+     - 7,234
+     - 47,896
 
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_9's base: legalized and checked, repair stopped) and :doc:`notch_2`
