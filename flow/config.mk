@@ -166,7 +166,8 @@ export GRT_HOLD_MARGIN = 15
 export GRT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # ECO stage
 # the ECO stage on the routed database (flow/eco_route.tcl), before the fill
-# cells: threshold-voltage swaps for setup at the slow corner, then for hold
+# cells: threshold-voltage swaps for setup at the slow corner, then for hold,
+# then for slew
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco_route.tcl
 # The stage swaps cells between the flavours of one footprint by odb, so no
 # wire changes. The resizer's swaps went through the global router, which
@@ -174,6 +175,7 @@ export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco_route.tcl
 export ECO_FLAVOURS = R L SL
 export ECO_SETUP_PASSES ?= 6
 export ECO_HOLD_PASSES ?= 4
+export ECO_SLEW_PASSES ?= 4
 # failing endpoints whose worst path a pass walks, in each path group
 export ECO_PATHS = 2000
 # the specification's bound on the fastest flavour's share of the cells

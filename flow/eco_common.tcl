@@ -307,15 +307,15 @@ proc eco_corner_figures { } {
 }
 
 proc eco_figure { figures corner name } {
-  set index [lsearch {setup_wns setup_tns setup_ends hold_wns hold_tns hold_ends} $name]
+  set index [lsearch {setup_wns setup_tns setup_ends hold_wns hold_tns hold_ends slew_pins} $name]
   return [lindex [dict get $figures $corner] $index]
 }
 
 proc eco_figure_line { figures } {
   set line {}
   dict for {corner values} $figures {
-    lassign $values setup_wns setup_tns setup_ends hold_wns hold_tns hold_ends
-    lappend line "$corner setup $setup_wns ps / $setup_tns ps / $setup_ends, hold $hold_wns ps / $hold_tns ps / $hold_ends"
+    lassign $values setup_wns setup_tns setup_ends hold_wns hold_tns hold_ends slew_pins
+    lappend line "$corner setup $setup_wns ps / $setup_tns ps / $setup_ends, hold $hold_wns ps / $hold_tns ps / $hold_ends, slew over at $slew_pins pins"
   }
   return [join $line "; "]
 }
@@ -434,7 +434,7 @@ proc eco_summary { file before after swapped faster seconds } {
   puts $out "ECO figures, extracted parasitics, one session a corner (ps)"
   puts $out [format "%-6s %-10s %10s %10s" corner figure before after]
   dict for {corner values} $before {
-    foreach name {setup_wns setup_tns setup_ends hold_wns hold_tns hold_ends} {
+    foreach name {setup_wns setup_tns setup_ends hold_wns hold_tns hold_ends slew_pins} {
       puts $out [format "%-6s %-10s %10s %10s" $corner $name [eco_figure $before $corner $name] \
         [eco_figure $after $corner $name]]
     }
@@ -463,4 +463,128 @@ proc eco_hold_short { swaps_name room } {
     }
   }
   return $short
+}
+
+# pins over their slew limit at every corner, as {corner pin} -> {slew limit
+# driver} in ps
+proc eco_slew_pins { } {
+  set pins {}
+  dict for {corner _} $::eco_sessions {
+    dict for {pin values} [eco_ask $corner eco_slew_pins] {
+      dict set pins [list $corner $pin] $values
+    }
+  }
+  return $pins
+}
+
+# the sum over the corners' pins of their slew over the limit (ps)
+proc eco_slew_excess { pins } {
+  set excess 0.0
+  dict for {key values} $pins {
+    lassign $values slew limit
+    set excess [expr { $excess + $slew - $limit }]
+  }
+  return [format %.1f $excess]
+}
+
+# the instances that drive the inputs of an instance
+proc eco_input_drivers { block name } {
+  set drivers {}
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    return {}
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] && [$other getInst] != $inst } {
+        dict set drivers [[$other getInst] getName] 1
+      }
+    }
+  }
+  return [dict keys $drivers]
+}
+
+# Writes the pins still over their slew limit by the net's driver, with the
+# reason that no swap reached them, and logs a line for each driver.
+proc eco_slew_report { file block masters pins refused fastest_full } {
+  set drivers {}
+  dict for {key values} $pins {
+    lassign $key corner pin
+    lassign $values slew limit driver
+    dict lappend drivers $driver [list $corner $pin $slew $limit]
+  }
+  set out [open $file w]
+  puts $out "pins over their slew limit after the ECO, by driver (ps)"
+  dict for {driver list} $drivers {
+    set list [lsort -real -decreasing -index 2 $list]
+    lassign [lindex $list 0] corner pin slew limit
+    set inst [$block findInst $driver]
+    if { $inst == "NULL" } {
+      set reason "driven by a port"
+      set what "port $driver"
+    } elseif { ![dict exists $masters $driver] } {
+      set reason "driven by a macro"
+      set what "$driver [[$inst getMaster] getName]"
+    } else {
+      set master [dict get $masters $driver]
+      set what "$driver $master"
+      if { [string match *_[lindex $::env(ECO_FLAVOURS) end] $master] } {
+        set reason "driver of the fastest flavour"
+      } elseif { [dict exists $refused $driver] } {
+        set reason "driver short of hold room"
+      } elseif { $fastest_full } {
+        set reason "the fastest flavour's share is full"
+      } elseif { [eco_flavour $master 1] == "" } {
+        set reason "driver has no faster flavour of its footprint"
+      } else {
+        set reason "the passes ended before the driver"
+      }
+    }
+    lassign [eco_net_reach $block $pin] net loads reach
+    set corners [lsort -unique [lmap item $list { lindex $item 0 }]]
+    utl::info FLW 152 [format "ECO slew still over at %s on %d pins, worst %s %.1f ps (at most\
+      %.1f), on %s of %s (%d loads, farthest %.1f um from the driver): %s" [join $corners " and "] \
+      [llength $list] $pin $slew $limit $net $what $loads $reach $reason]
+    puts $out [format "%s: net %s, %d loads, farthest %.1f um, %s" $what $net $loads $reach $reason]
+    foreach item $list {
+      puts $out [format "  %-6s %-50s %8.1f %8.1f" {*}$item]
+    }
+  }
+  close $out
+}
+
+# the net of a pin, its loads and the farthest load from the driver (um)
+proc eco_net_reach { block pin } {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+  if { $slash < 0 || $inst == "NULL" } {
+    set net [[$block findBTerm $pin] getNet]
+  } else {
+    set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set origin ""
+  set loads 0
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      set origin [lrange [$other getAvgXY] 1 2]
+    } else {
+      incr loads
+    }
+  }
+  set reach 0
+  if { $origin != "" } {
+    lassign $origin x0 y0
+    foreach other [$net getITerms] {
+      lassign [$other getAvgXY] found x y
+      if { $found } {
+        set reach [expr { max($reach, (abs($x - $x0) + abs($y - $y0)) / double($dbu)) }]
+      }
+    }
+  }
+  return [list [$net getName] $loads $reach]
 }

@@ -27,6 +27,7 @@ proc eco_figures { } {
       [format %.1f [expr { [sta::total_negative_slack_cmd $min_max] * 1e12 }]] \
       [sta::endpoint_violation_count $min_max]
   }
+  lappend figures [sta::max_slew_violation_count]
   return $figures
 }
 
@@ -67,6 +68,48 @@ proc eco_output_slack { min_max names } {
     dict set slacks $name $worst
   }
   return $slacks
+}
+
+# Pins over their slew limit at this corner, as pin -> {slew limit driver}
+# in ps, by their names in the database, where the driver is the instance
+# on the pin's net that drives it, or the port. The report is read back,
+# and a count that differs from the timer's own stops the stage.
+proc eco_slew_pins { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 1000000 -no_line_splits -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if { [regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin limit slew] } {
+      lassign [eco_driver $pin] name driver
+      dict set pins $name [list $slew $limit $driver]
+    }
+  }
+  set count [sta::max_slew_violation_count]
+  if { [dict size $pins] != $count } {
+    error "read [dict size $pins] of $count pins over their slew limit"
+  }
+  return $pins
+}
+
+# a pin's name in the database and the name of its net's driver
+proc eco_driver { name } {
+  set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+  if { $iterm == "NULL" } {
+    return [list $name $name]
+  }
+  set inst [$iterm getInst]
+  set name "[$inst getName]/[[$iterm getMTerm] getName]"
+  if { [$iterm isOutputSignal] } {
+    return [list $name [$inst getName]]
+  }
+  set net [$iterm getNet]
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      return [list $name [[$other getInst] getName]]
+    }
+  }
+  return [list $name [[lindex [$net getBTerms] 0] getName]]
 }
 
 # Every swap ends in a full update of the delays. In a probe on the tree's

@@ -4,7 +4,8 @@
 #
 # The stage swaps cells between the threshold-voltage flavours of one
 # footprint: faster on the worst setup paths at the slow corner, slower on
-# hold paths with setup room. A swap keeps every pin shape and wire, so no
+# hold paths with setup room, and faster again where a pin's slew is over
+# its limit. A swap keeps every pin shape and wire, so no
 # router runs, and the resizer is left out: its swaps go through the global
 # router, which dropped the swapped cells' wires (runs/eco_4.rst). Timing
 # comes from a session of each corner on the extracted wires.
@@ -158,6 +159,102 @@ for { set pass 1 } { $pass <= $::env(ECO_HOLD_PASSES) } { incr pass } {
   set masters [dict merge $masters $swaps]
   set figures $now
 }
+
+# slew at every corner
+# Each pass makes the driver of every pin over its slew limit at a corner
+# one flavour faster. Where the driver cannot go faster, being of the
+# fastest flavour or short of hold room, the drivers of its inputs go one
+# flavour faster instead, as a sharper input sharpens the output too. The
+# swaps keep the share and the hold room of the setup passes, and cells that
+# then fail hold go back. A pass that does not lower the slew over the
+# limit, summed over the pins and corners, or that leaves a worse setup or
+# hold WNS, is taken back and ends the passes.
+lassign [eco_fastest_count $masters] fastest cells
+set refused {}
+set pins [eco_slew_pins]
+set excess [eco_slew_excess $pins]
+utl::info FLW 150 "ECO slew before: [dict size $pins] pins over their limit at the corners, $excess ps over in all"
+for { set pass 1 } { $pass <= $::env(ECO_SLEW_PASSES) && [dict size $pins] > 0 } { incr pass } {
+  set drivers {}
+  dict for {key values} $pins {
+    dict set drivers [lindex $values 2] 1
+  }
+  set swaps {}
+  dict for {driver _} $drivers {
+    set candidates [list $driver]
+    if { [eco_next $block $masters $driver 1] == "" || [dict exists $refused $driver] } {
+      set candidates [eco_input_drivers $block $driver]
+    }
+    foreach name $candidates {
+      set master [eco_next $block $masters $name 1]
+      if { $master == "" || [dict exists $refused $name] || [dict exists $swaps $name] } {
+        continue
+      }
+      if { [string match *_$fastest_flavour $master] } {
+        if { $fastest >= $fastest_limit } {
+          continue
+        }
+        incr fastest
+      }
+      dict set swaps $name $master
+    }
+  }
+
+  # Cells short of hold room stay out, and their inputs' drivers are taken
+  # in the next pass.
+  set wanted $swaps
+  set short [eco_hold_short swaps $::env(ECO_SETUP_HOLD_ROOM)]
+  set refused [dict merge $refused [dict filter $wanted script {name master} { expr { ![dict exists $swaps $name] } }]]
+  if { [dict size $swaps] == 0 } {
+    utl::info FLW 151 "ECO slew pass $pass: no cell to swap ($short short of hold room)"
+    lassign [eco_fastest_count $masters] fastest cells
+    if { $short == 0 } {
+      break
+    }
+    continue
+  }
+  set undo [dict filter $masters script {name master} { dict exists $swaps $name }]
+  foreach corner $::env(CORNERS) {
+    eco_ask $corner [list eco_session_swap $swaps]
+  }
+  set kept $swaps
+  set failing [eco_hold_short kept 0]
+  set back [dict filter $undo script {name master} { expr { ![dict exists $kept $name] } }]
+  foreach corner $::env(CORNERS) {
+    eco_ask $corner [list eco_session_swap $back]
+  }
+  set refused [dict merge $refused $back]
+  set swaps $kept
+  set now [eco_corner_figures]
+  set now_pins [eco_slew_pins]
+  set now_excess [eco_slew_excess $now_pins]
+  utl::info FLW 151 "ECO slew pass $pass: [dict size $swaps] cells faster ($short short of hold\
+    room, $failing taken back for hold), [dict size $now_pins] pins over, $now_excess ps over in\
+    all; [eco_figure_line $now]"
+  set worse 0
+  foreach corner $::env(CORNERS) {
+    foreach name {setup_wns hold_wns} {
+      if { [eco_figure $now $corner $name] < min(0, [eco_figure $figures $corner $name]) } {
+        set worse 1
+      }
+    }
+  }
+  if { $now_excess >= $excess || $worse } {
+    foreach corner $::env(CORNERS) {
+      eco_ask $corner [list eco_session_swap [dict filter $undo script {name master} { dict exists $swaps $name }]]
+    }
+    utl::info FLW 151 "ECO slew pass $pass taken back"
+    lassign [eco_fastest_count $masters] fastest cells
+    break
+  }
+  set masters [dict merge $masters $swaps]
+  lassign [eco_fastest_count $masters] fastest cells
+  set figures $now
+  set pins $now_pins
+  set excess $now_excess
+}
+eco_slew_report $reports/eco_slew.rpt $block $masters $pins $refused \
+  [expr { $fastest >= $fastest_limit }]
 
 # the swaps on this database
 set swaps [dict filter $masters script {name master} { expr { $master ne [dict get $original $name] } }]
