@@ -569,6 +569,17 @@ did not reach.
      - `-`
      - `-`
      - `-`
+   * - :doc:`eco_6`
+     - route_11's routed database, the ECO round with a slew pass (412
+       swaps, no wire changed); slew over at 38, 47 and 73 pins at SS, TT
+       and FF (route_11 95, 56 and 80)
+     - -8.0
+     - -0.01
+     - -5.4
+     - `-`
+     - `-`
+     - `-`
+     - `-`
    * - :doc:`grt_4`
      - clock_3's tree database, global route with a wire model scaled to
        route_11's extraction (probe, 4 threads); stopped by the route gate
