@@ -288,6 +288,18 @@ eco-wire-case:
 	@grep -q "rejected the database" $(FLOW_WORK)/cases/eco_wire_lost.log
 	@tail -1 $(FLOW_WORK)/cases/eco_wire_lost.log
 
+# the ECO stage's reading of the slew report, in a session of the slow corner
+.PHONY: eco-slew-case
+eco-slew-case:
+	@mkdir -p $(FLOW_WORK)/cases
+	@ECO_CORNER=slow SLOW_LIB_FILES="$(call views_liberty,SS)" RESULTS_DIR=$(FLOW_RESULTS) \
+		ECO_ODB=$(FLOW_RESULTS)/5_2_route.odb ECO_SPEF=$(FLOW_RESULTS)/5_2_route.spef \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		openroad -exit -no_init -threads 1 tests/cases/eco_slew_cut.tcl < /dev/null \
+		> $(FLOW_WORK)/cases/eco_slew_cut.log 2>&1 || { tail -5 $(FLOW_WORK)/cases/eco_slew_cut.log; exit 1; }
+	@grep -q "rejected the cut report" $(FLOW_WORK)/cases/eco_slew_cut.log
+	@tail -1 $(FLOW_WORK)/cases/eco_slew_cut.log
+
 # the ECO swap's footprint check and its share of the fastest flavour
 .PHONY: eco-swap-case
 eco-swap-case:

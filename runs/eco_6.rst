@@ -90,6 +90,12 @@ a flavour alone does not close it. The path loses 63 ps on the wire of
 and the rest needs that net split or the macro's clock earlier, a route or
 a tree change.
 
+The reading of the slew report was seen to fail on a report without one
+of its pins (``make eco-slew-case``, ``tests/cases/eco_slew_cut.tcl``) on
+``5_2_route.odb`` at the slow corner::
+
+  rejected as expected: read 94 of 95 pins over their slew limit
+
 Results
 =======
 
@@ -156,7 +162,6 @@ Not checked
 ===========
 
 The stage times only the slow and fast corners, so TT is judged by
-sign-off alone. Here every TT pin was also over at FF. The read-back of
-the slew report has not been seen to fail on a bad input. As for eco_5, no
+sign-off alone. Here every TT pin was also over at FF. As for eco_5, no
 DRC or LVS of the final GDS, no clock, crossings or power check, and no run
 of the notch revision.
