@@ -21,8 +21,8 @@ The slew pass
 =============
 
 Sign-off's electrical check holds every pin to the Liberty limit of
-0.32 ns (``default_max_transition : 320`` in the ASAP7 libraries, and no
-``set_max_transition`` in the SDC) at SS, TT and FF. Route_11 had 95 pins
+0.32 ns (``max_transition : 320`` on the pins of the ASAP7 libraries at
+every corner, and no ``set_max_transition`` in the SDC) at SS, TT and FF. Route_11 had 95 pins
 over at SS, 56 at TT and 80 at FF, and the setup and hold passes of eco_5
 left 86 at SS.
 
@@ -81,14 +81,14 @@ path, a buffer and so a route.
 
 The setup endpoint ``select.record[2]`` (-8.0 ps) is captured by an
 ``SDFHx1_ASAP7_75t_L`` with 28.1 ps of setup time at SS, on a path whose
-cells are all SL, launched by the tag macro 125 ps after the capturing
-clock. The stage's setup passes walk only the cells that drive the path,
+cells are all SL, launched by the tag macro, whose clock arrives 125 ps
+after the capturing register's. The stage's setup passes walk only the cells that drive the path,
 so the capturing register stays L. As SL in the same probe, the endpoint
 went to -3.2 ps with its other slacks in room (QN hold 16.3 ps at FF), so
 a flavour alone does not close it. The path loses 63 ps on the wire of
 ``place8415`` (``BUFx10``, 93 loads, 196.7 ps of slew at the next pin),
-and the rest needs that net split or the macro's clock earlier, a route or
-a tree change.
+and the rest needs that net split or the macro's clock earlier, a route
+or a tree change.
 
 The reading of the slew report was seen to fail on a report without one
 of its pins (``make eco-slew-case``, ``tests/cases/eco_slew_cut.tcl``) on
