@@ -12,9 +12,8 @@ over the whole block. The block comes in two revisions, ``base`` and
 ``notch``, with the same ports, function and limits.
 
 Every figure below names the run that made it: the timing, clock and supply
-figures come from run ``route_10`` of ``base`` (the IR drop from run
-``route_11``, whose grid keeps a smaller halo over the macros), and the outline and pin
-figures from run ``route_9``, whose outline and pins route_10 keeps (the
+figures come from run ``route_12`` of ``base``, and the outline and pin
+figures from run ``route_9``, whose outline and pins route_12 keeps (the
 same die and ``flow/pin_order.txt``; its macros stand up to 0.1 um lower,
 on the M4 pin tracks), on the outline of 198.72 x 198.72 um (39,490 um2 of
 bounding box) given in :doc:`floorplan`. ``make views`` reports the
@@ -132,7 +131,7 @@ registers. The sign-off figures are timed with the SDC's ``BUFx4`` driver on
 the clock pins, and the view figures with an ideal edge at the pin, as the
 Liberty models hold them.
 
-.. list-table:: Insertion delay (run ``route_10``, ps)
+.. list-table:: Insertion delay (run ``route_12``, ps)
    :header-rows: 1
 
    * - corner
@@ -140,33 +139,31 @@ Liberty models hold them.
      - ``clk``, views
      - ``reg_clk``, views
    * - SS
-     - 422.1
-     - 385.0
-     - 193.7
+     - 333.7
+     - 297.7
+     - 163.5
    * - TT
-     - 327.4
-     - 307.5
-     - 156.4
+     - 259.7
+     - 240.2
+     - 129.3
    * - FF
-     - 275.4
-     - 263.0
-     - 134.6
+     - 219.9
+     - 207.6
+     - 109.3
 
-In run ``route_10`` the sign-off found port registers up to 73.9 ps from
-the mean arrival at SS, 39 of 801 of them over the specification's 5% of
-the period (45.5 ps); in run ``route_9`` the largest was 38.0 ps with none
-over.
+In run ``route_12`` the sign-off found every port register within the
+specification's 5% of the period (45.5 ps) of the mean arrival at every
+corner, the largest 45.4 ps at SS (``lookup.input_handle[4]``).
 
 The clock check (``scripts/check_clock.tcl``, with the SDC's driver) takes
 the latest rising arrival at each clock pin of ``clk``. On run
-``route_10``'s final database at SS it found the 7,853 registers between
-373.0 and 526.5 ps, with a mean of 451.9 ps, and the 16 macros between
-466.0 and 538.6 ps (route_9: 310.4 to 425.6 ps, mean 378.0 ps, macros
-374.7 to 440.7 ps). These miss the specification's clock tree targets at
-SS (400 ps insertion, 91 ps register skew, 45 ps macro offset) by 138.6,
-62.5 and 41.7 ps, and those at TT and FF as well (``signoff/pending``,
-``clock_targets``). The SDCs' ``at_mean_arrival`` takes the sign-off's
-mean, not this one.
+``route_12``'s final database at SS it found the 7,853 registers between
+309.4 and 413.8 ps, with a mean of 358.0 ps, and the 16 macros between
+358.6 and 410.7 ps. These miss the specification's clock tree targets at
+SS (400 ps insertion, 91 ps register skew, 45 ps macro offset) by 13.8,
+13.3 and 7.7 ps, and the insertion and register skew at TT and FF as well
+(``signoff/pending``, ``clock_targets``). The SDCs' ``at_mean_arrival``
+takes the sign-off's mean, not this one.
 
 Resets
 ======
@@ -262,7 +259,7 @@ SDCs drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output
 with 10 fF. The Liberty models carry no input driver, so the chip's own
 drivers and loads apply.
 
-.. list-table:: Worst port slack in the view sessions (run ``route_10``, ps)
+.. list-table:: Worst port slack in the view sessions (run ``route_12``, ps)
    :header-rows: 1
 
    * - interface
@@ -271,43 +268,41 @@ drivers and loads apply.
      - outputs, setup at SS
      - outputs, hold at FF
    * - lookup
-     - 83.4
-     - 3.6
-     - 115.2
-     - 107.6
+     - 74.1
+     - 35.3
+     - 159.9
+     - 110.3
    * - result
-     - 31.5
-     - 20.7
-     - 33.2
-     - 49.4
-   * - AXI4
-     - -6.1
-     - -6.5
-     - -8.9
-     - 38.5
-   * - invalidate
-     - 63.4
-     - -20.9
-     - 96.7
-     - 160.7
-   * - register port
-     - 690.0
-     - 5.5
-     - 4,590.5
-     - 51.1
-   * - scan
-     - 158.4
-     - -7.7
-     - 265.7
+     - 55.7
+     - 22.3
+     - 111.0
      - 40.2
+   * - AXI4
+     - 25.3
+     - 15.7
+     - 119.7
+     - 37.1
+   * - invalidate
+     - 83.6
+     - 27.6
+     - 164.8
+     - 119.5
+   * - register port
+     - 723.2
+     - 7.5
+     - 4,671.9
+     - 57.7
+   * - scan
+     - 175.7
+     - 19.7
+     - 258.8
+     - 38.6
 
 The register port's inputs include ``reg_rst_n``, whose bound is 909 ps.
 These slacks are timed with an ideal edge at the clock pins and without
 input drivers, so they differ from the sign-off's by the driver's share.
-The sign-off reports the worst output of all interfaces for setup at SS,
--11.8 ps (``axi_rready``), and the worst hold at FF, -20.5 ps, from
-``invalidate_valid``, which the view session shows too (-20.9 ps on the
-invalidate inputs).
+The sign-off, with the drivers, passes setup and hold at every port in both
+modes.
 
 Supply
 ======
@@ -323,9 +318,9 @@ The straps of the south leg east of the notch edge run from y 1.071 to
 The limit on static IR drop is 2% of the supply on each rail. Drops of the
 levels add, so the block's own drop, measured from ideal supplies on its M7
 pins, takes its share of that limit, and the chip's grid down to those pins
-must stay within the rest. In run ``route_11`` the block dropped 0.64%
-(4.45 mV) on ``VDD`` and 0.62% (4.32 mV) on ``VSS`` at TT on the bench's
-workload (117.6 mW), so the chip's grid may take up to 1.36% on ``VDD``.
+must stay within the rest. In run ``route_12`` the block dropped 1.20%
+(8.36 mV) on ``VDD`` and 0.68% (4.75 mV) on ``VSS`` at TT on the bench's
+workload (117.3 mW), so the chip's grid may take up to 0.80% on ``VDD``.
 These are estimates, since the SRAM macros' power is only what their views
 and the specification's per-macro figures state. Run ``route_10``, whose
 grid kept a 1.08 um halo in y over the macros, dropped 4.58% on ``VDD`` on
@@ -456,8 +451,8 @@ Estimates
 The three macro views are typical-only (TT, 0.7 V, 25 C), and carry a 10%
 derate at every corner. Every figure through a macro is therefore an
 estimate at SS and FF. These are the block's timing figures, which include
-the paths through the macros (run ``route_10``, -86.7 ps setup at SS and
--20.5 ps hold at FF), the clock arrival at the macros' clock pins and on the
+the paths through the macros (run ``route_12``, +2.5 ps setup at SS and
++1.8 ps hold at FF), the clock arrival at the macros' clock pins and on the
 tree branches that they load, and the power and IR drop figures, whose macro power comes from the specification's
 4, 2.5 and 1.5 mW per 256x128, 256x64 and 256x32 macro. The Liberty models'
 port arcs start or end at registers, as the timing budgets of
