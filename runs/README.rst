@@ -611,5 +611,6 @@ did not reach.
      - 47,896
 
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
-(route_9's base: legalized and checked, repair stopped) and :doc:`notch_2`
-(route_10's base: legalization stopped with DPL-0036).
+(route_9's base: legalized and checked, repair stopped), :doc:`notch_2`
+(route_10's base: legalization stopped with DPL-0036) and :doc:`notch_3`
+(route_11's base: legalized and repaired, ended in its global route).
