@@ -4,7 +4,7 @@ notch_3
 
 The ``notch`` revision on run route_11's base, run by ``make signoff``
 after the base's sign-off in route_11's checkout (commit bb47981).
-Threads: 4. It did not finish: the session's runs ended during its global
+Threads: 4. It was stopped during its global
 route. Timing rests on the typical-only SRAM views and is an estimate.
 
 The outline step moved the notch edge from 109.24 to 97.24 um above
@@ -26,7 +26,7 @@ the next window freed every cell within 2 um of a changed one::
   [INFO FLW-0111] 1756 instances new or resized in the repair; 13894 nets lose their wires
 
 The global route of those nets overflowed and was in its 30th extra
-iteration of 50 about 80 minutes after the step began, when the runs ended.
+iteration of 50 about 80 minutes after the step began, when it was stopped.
 
 What it shows
 =============
@@ -41,4 +41,4 @@ base that keeps the strip nearly empty without congesting the rows west
 of it.
 Not reached: the revision's route, final stage, check and sign-off, so no
 moved share is measured. The same steps started on route_12's base and
-were ended in their legalization.
+were stopped in their legalization.
