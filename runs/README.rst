@@ -549,6 +549,17 @@ did not reach.
      - `-`
      - `-`
      - `-`
+   * - :doc:`clock_4`
+     - route_11's placement, tree stage with repairs (4 threads), port
+       buffer, gates' delay buffers out (probe, not in the flow);
+       insertion 423.8 ps at SS on the global route, macro offset fails
+     - +3.0
+     - `-`
+     - 10.0
+     - `-`
+     - `-`
+     - `-`
+     - `-`
    * - :doc:`west_1`
      - global route and its repair, west part held to 80% in global
        placement (probe, 4 threads); no detailed route
