@@ -25,8 +25,9 @@ the next window freed every cell within 2 um of a changed one::
   [INFO FLW-0103] ECO legalization: 1756 changed instances, 25020 neighbours within 2 um free, 22583 locked
   [INFO FLW-0111] 1756 instances new or resized in the repair; 13894 nets lose their wires
 
-The global route of those nets overflowed and was in its 30th extra
-iteration of 50 about 80 minutes after the step began, when it was stopped.
+The global route of those nets overflowed and was in its 34th extra
+iteration of 50, 95 minutes after the repair step began, when it was
+stopped.
 
 What it shows
 =============
