@@ -36,8 +36,9 @@ The strip's cells fit west of the new edge on this base, but the repair
 that follows touches so many cells that its legalization frees half of
 the die to move (25,020 of 47,603 untouched cells), and every freed cell
 that moves counts against the 20% of moved instances. The rerouting of
-13,894 nets is a route of its own. The repair's slew and setup work comes
-from the strip's cells landing far from their nets, so the next step is a
+13,894 nets is a route of its own. The repair's slew and setup work most
+likely comes from the strip's cells landing up to 120 um from their nets
+(not traced), so the next step to try is a
 base that keeps the strip nearly empty without congesting the rows west
 of it.
 Not reached: the revision's route, final stage, check and sign-off, so no
