@@ -620,8 +620,18 @@ did not reach.
      - 86
      - 7,234
      - 47,896
+   * - :doc:`route_13`
+     - sign-off (full run at 8413292): trunk rule at the layers' own
+       width; DRC passes, setup misses at the AXI ID ports
+     - -19.6
+     - -0.09
+     - +2.9
+     - 0
+     - 8
+     - 7,299
+     - 48,759
 
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_9's base: legalized and checked, repair stopped), :doc:`notch_2`
 (route_10's base: legalization stopped with DPL-0036) and :doc:`notch_3`
-(route_11's base: legalized and repaired, ended in its global route).
+(route_11's base: legalized and repaired, stopped in its global route; route_12's base: 16 cells without a site, runs/route_13.rst).
