@@ -142,8 +142,12 @@ export MAX_ROUTING_LAYER = M7
 # rest are M4 accesses to fakeram pins that overlap the view's M4
 # obstruction, which did not fall from iteration 5 on, and an M4 obstruction
 # outside the pin edges only turned them into shorts with it. The router
-# therefore stops after iteration 12.
-export DETAILED_ROUTE_END_ITERATION ?= 12
+# therefore stopped after iteration 12 up to run route_12. With the
+# clock trunk's rule at the layers' own width (run route_13) the count was
+# still falling at iteration 12 (85, 44, 18, 8 after iterations 9 to 12,
+# each under 35 s), so the router now runs up to iteration 30; it ends
+# earlier when the count reaches zero.
+export DETAILED_ROUTE_END_ITERATION ?= 30
 # Repair on the global route's parasitics (flow/global_route.tcl): setup at
 # the slow corner, then hold at the fast corner. In run route_9 the worst
 # path lost 101 ps from the global route to the extraction: the extracted
