@@ -10,10 +10,17 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
 }
 read_db $::env(ECO_ODB)
-read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 read_spef -corner $corner $::env(ECO_SPEF)
+# The constraints are read from the project's SDC after the extracted wires,
+# as sign-off reads them: port budgets count from the mean clock arrival at
+# this corner (at_mean_arrival), which names a register clock pin as the
+# reference. The flow's written 5_1_grt.sdc names the pin chosen at the tree
+# stage on estimated wires; in run route_13 that pin made the AXI ID inputs'
+# paths 19.7 ps better here than in sign-off.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_PATH)
+source [file dirname [info script]]/scan_enable.sdc
 set block [ord::get_db_block]
 
 proc eco_ready { } {
