@@ -167,6 +167,8 @@ export DETAILED_ROUTE_END_ITERATION ?= 30
 export GRT_REPAIR ?= 1
 export GRT_SETUP_MARGIN = 50
 export GRT_HOLD_MARGIN = 15
+# slew repair margin in percent (flow/global_route.tcl)
+export GRT_SLEW_MARGIN = 25
 export GRT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # ECO stage
 # the ECO stage on the routed database (flow/eco_route.tcl), before the fill

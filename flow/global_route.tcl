@@ -87,7 +87,13 @@ set_placement_padding -global -left 0 -right 0
 estimate_parasitics -global_routing
 utl::info FLW 111 "global route before repair: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 if { $::env(GRT_REPAIR) } {
-  repair_design -verbose
+  # Slew is repaired with a margin for the extraction (GRT_SLEW_MARGIN, in
+  # percent): in run route_13 this repair found 36 slew violations on the
+  # global route's wires, and sign-off 160 pins over the limit at the slow
+  # corner on the extracted ones, most of them scan enable pins; the
+  # extracted resistance of routed nets was a median 1.36 times the layer
+  # values (run route_9, above).
+  repair_design -verbose -slew_margin $::env(GRT_SLEW_MARGIN)
   grt_incremental
   repair_timing -setup -verbose -setup_margin $::env(GRT_SETUP_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -skip_last_gasp
