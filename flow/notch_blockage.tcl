@@ -28,6 +28,10 @@ for { set i 0 } { $i < [$corners size] } { incr i } {
   set corner [$corners get $i]
   lappend points [$corner getX] [$corner getY]
 }
+# A horizontal layer's obstruction reaches one pitch past a notch edge that
+# runs east-west. On the last M6 track below that edge the detailed router
+# left a via's M5 landing 61 nm from the notch, where M5 needs 72 nm beside
+# a wide shape (runs route_13 and route_14).
 set xs [lsort -integer -unique [lmap {x y} $points { set x }]]
 set ys [lsort -integer -unique [lmap {x y} $points { set y }]]
 set layers {}
@@ -47,7 +51,17 @@ for { set i 0 } { $i < [llength $xs] - 1 } { incr i } {
       continue
     }
     foreach layer $layers {
-      odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+      set y_low $y0
+      set y_high $y1
+      if { [$layer getDirection] == "HORIZONTAL" } {
+        if { $y0 > [lindex $ys 0] } {
+          set y_low [expr { $y0 - [$layer getPitch] }]
+        }
+        if { $y1 < [lindex $ys end] } {
+          set y_high [expr { $y1 + [$layer getPitch] }]
+        }
+      }
+      odb::dbObstruction_create $block $layer $x0 $y_low $x1 $y_high
       incr count
     }
     utl::info FLW 82 [format "routing obstruction outside the die: %.2f %.2f %.2f %.2f um" \
