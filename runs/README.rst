@@ -630,6 +630,16 @@ did not reach.
      - 8
      - 7,299
      - 48,759
+   * - :doc:`route_14`
+     - sign-off (full run at aeb24f9): slew repair margin, ECO reads
+       sign-off's port budgets; LVS and slew pass
+     - -0.8
+     - -0.001
+     - +1.0
+     - 0
+     - 2
+     - 7,336
+     - 49,065
 
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_9's base: legalized and checked, repair stopped), :doc:`notch_2`
