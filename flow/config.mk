@@ -179,7 +179,8 @@ export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco_route.tcl
 # wire changes. The resizer's swaps went through the global router, which
 # dropped the wires of 1,070 nets (runs eco_3 and eco_4).
 export ECO_FLAVOURS = R L SL
-export ECO_SETUP_PASSES ?= 6
+# run route_14's sixth pass still gained 19.9 ps of TNS and left -0.8 ps
+export ECO_SETUP_PASSES ?= 12
 export ECO_HOLD_PASSES ?= 4
 export ECO_SLEW_PASSES ?= 4
 # failing endpoints whose worst path a pass walks, in each path group
