@@ -18,7 +18,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-set strip_cells [notch_read_names $results/notch_strip_cells.txt]
+# the strip's cells and the neighbours that shifted in their legalization
+set strip_cells [concat [notch_read_names $results/notch_strip_cells.txt] \
+  [notch_read_names $results/notch_shifted_cells.txt]]
 set outline_nets [notch_read_names $results/notch_nets.txt]
 set before [eco_snapshot]
 

@@ -9,9 +9,28 @@ proc notch_read_names { path } {
   return $names
 }
 
-# Every placed cell outside the given set is locked around the
-# legalization and its improvement, so that only the set moves.
-proc notch_legalize { free } {
+# instance name -> location, of every instance
+proc notch_locations { } {
+  set locations {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  return $locations
+}
+
+# names of the given set whose instances stand where they stood
+proc notch_unmoved { names locations } {
+  set block [ord::get_db_block]
+  set unmoved {}
+  dict for {name _} $names {
+    if { [[$block findInst $name] getLocation] == [dict get $locations $name] } {
+      dict set unmoved $name 1
+    }
+  }
+  return $unmoved
+}
+
+proc notch_lock_outside { free } {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $free [$inst getName]] } {
@@ -19,15 +38,63 @@ proc notch_legalize { free } {
       lappend locked $inst
     }
   }
-  log_cmd detailed_placement -max_displacement $::env(NOTCH_MAX_DISPLACEMENT)
+  return $locked
+}
+
+proc notch_unlock { locked } {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Every placed cell outside the given set is locked around the
+# legalization, so that only the set moves. Returns the names of the other
+# cells that moved to make room.
+proc notch_legalize { free } {
+  set reach $::env(NOTCH_MAX_DISPLACEMENT)
+  set before [notch_locations]
+  set locked [notch_lock_outside $free]
+  set failed [catch { log_cmd detailed_placement -max_displacement $reach } message]
+  notch_unlock $locked
+
+  # A cell that finds no free site within reach stays where it was, in the
+  # strip, and a cell that the legalizer took up to make room for it and
+  # could not place again keeps a site that may now be taken. So after a
+  # failure the strip's cells are legalized again with the placed cells
+  # within a growing window around them free too, and the neighbours can
+  # shift. On route_10's base 24 of the strip's 6,078 cells found no site
+  # with every other cell locked (runs/notch_2.rst).
+  if { $failed } {
+    set stuck [notch_unmoved $free $before]
+    utl::warn FLW 116 "[dict size $stuck] cells of the strip found no free site within $reach um: $message"
+    foreach window $::env(NOTCH_LEGALIZE_WINDOWS) {
+      set locked [eco_lock_outside $free $window]
+      set failed [catch { log_cmd detailed_placement -max_displacement $reach } message]
+      notch_unlock $locked
+      if { !$failed } {
+        break
+      }
+      utl::warn FLW 117 "legalization with the cells within $window um of the strip's free failed: $message"
+    }
+    if { $failed } {
+      utl::error FLW 118 "the strip's cells found no site within $reach um"
+    }
+  }
+  set shifted {}
+  dict for {name location} $before {
+    if { ![dict exists $free $name] && [[[ord::get_db_block] findInst $name] getLocation] != $location } {
+      dict set shifted $name 1
+    }
+  }
+  utl::info FLW 119 "[dict size $shifted] cells outside the strip shifted to make room"
 
   # The diamond search leaves each cell at the nearest free site, often far
   # from its nets. The detailed improver then swaps and moves only the same
   # cells: on route_8's database it took the legalized wire of the strip's
   # cells from 773,584 to 690,021 um and setup from -785.3 to -601.5 ps.
+  set locked [notch_lock_outside [dict merge $free $shifted]]
   log_cmd improve_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  notch_unlock $locked
   check_placement -verbose
+  return [dict keys $shifted]
 }
