@@ -9,11 +9,11 @@ proc notch_read_names { path } {
   return $names
 }
 
-# instance name -> location, of every instance
+# instance name -> {x y orientation}, of every instance
 proc notch_locations { } {
   set locations {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set locations [$inst getName] [$inst getLocation]
+    dict set locations [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
   }
   return $locations
 }
@@ -23,7 +23,7 @@ proc notch_unmoved { names locations } {
   set block [ord::get_db_block]
   set unmoved {}
   dict for {name _} $names {
-    if { [[$block findInst $name] getLocation] == [dict get $locations $name] } {
+    if { [[$block findInst $name] getLocation] == [lrange [dict get $locations $name] 0 1] } {
       dict set unmoved $name 1
     }
   }
@@ -80,10 +80,21 @@ proc notch_legalize { free } {
       utl::error FLW 118 "the strip's cells found no site within $reach um"
     }
   }
+  # The legalizer also turns the freed neighbours that keep their sites to
+  # the row's own orientation, which undoes the base's mirroring and moves
+  # their pins (3,030 of 8,926 in run strip_2), so they get it back.
   set shifted {}
+  set block [ord::get_db_block]
   dict for {name location} $before {
-    if { ![dict exists $free $name] && [[[ord::get_db_block] findInst $name] getLocation] != $location } {
+    set inst [$block findInst $name]
+    if { [dict exists $free $name] } {
+      continue
+    }
+    if { [$inst getLocation] != [lrange $location 0 1] } {
       dict set shifted $name 1
+    } elseif { [$inst getOrient] != [lindex $location 2] } {
+      $inst setOrient [lindex $location 2]
+      $inst setLocation {*}[lrange $location 0 1]
     }
   }
   utl::info FLW 119 "[dict size $shifted] cells outside the strip shifted to make room"
