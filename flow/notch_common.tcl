@@ -74,22 +74,23 @@ proc notch_legalize { free } {
       if { !$failed } {
         break
       }
-      utl::warn FLW 117 "legalization with the cells within $window um of the strip's free failed: $message"
+      utl::warn FLW 117 "legalization with the cells within $window um of the strip's cells free failed: $message"
     }
     if { $failed } {
       utl::error FLW 118 "the strip's cells found no site within $reach um"
     }
   }
+
   # The legalizer also turns the freed neighbours that keep their sites to
   # the row's own orientation, which undoes the base's mirroring and moves
   # their pins (3,030 of 8,926 in run strip_2), so they get it back.
   set shifted {}
   set block [ord::get_db_block]
   dict for {name location} $before {
-    set inst [$block findInst $name]
     if { [dict exists $free $name] } {
       continue
     }
+    set inst [$block findInst $name]
     if { [$inst getLocation] != [lrange $location 0 1] } {
       dict set shifted $name 1
     } elseif { [$inst getOrient] != [lindex $location 2] } {
@@ -100,8 +101,8 @@ proc notch_legalize { free } {
   utl::info FLW 119 "[dict size $shifted] cells outside the strip shifted to make room"
 
   # The diamond search leaves each cell at the nearest free site, often far
-  # from its nets. The detailed improver then swaps and moves only the same
-  # cells: on route_8's database it took the legalized wire of the strip's
+  # from its nets. The detailed improver then swaps and moves only these
+  # cells and the shifted neighbours: on route_8's database it took the legalized wire of the strip's
   # cells from 773,584 to 690,021 um and setup from -785.3 to -601.5 ps.
   set locked [notch_lock_outside [dict merge $free $shifted]]
   log_cmd improve_placement
