@@ -19,14 +19,19 @@ NOTCH_OUTLINE_SCRIPTS := flow/notch_outline.tcl flow/notch_blockage.tcl flow/out
 # 493 neighbours shifted, and setup stayed at -29.4 ps. Each took about 30 s.
 NOTCH_MAX_DISPLACEMENT ?= 30
 NOTCH_LEGALIZE_WINDOWS ?= 10 20 40
-# the detailed router's incremental iterations only, and its restarts after
-# a pin without access (flow/notch_route.tcl)
-NOTCH_ROUTE_END_ITERATION ?= 2
+# Before that the strip's cells go to the nearest free gaps, and then in
+# passes nearer their nets (flow/notch_common.tcl). On route_13's base two
+# passes took the strip cells' wire from 905,704 to 802,397 um of HPWL,
+# and setup on placement parasitics from -1,163 to -750 ps.
+NOTCH_SPREAD_PASSES ?= 2
+# The detailed router's iterations, as the base's, and its restarts after a
+# pin without access (flow/notch_route.tcl).
+NOTCH_ROUTE_END_ITERATION ?= $(call config_value,DETAILED_ROUTE_END_ITERATION)
 NOTCH_ROUTE_ATTEMPTS ?= 4
-# repair of the moved cells' nets
-NOTCH_SETUP_ITERATIONS ?= 300
 # the global route's extra iterations, as the base's
 NOTCH_GRT_ITERATIONS ?= $(GRT_ITERATIONS)
+# the base's repair settings for the revision's global route (flow/notch.tcl)
+NOTCH_GRT_SETTINGS = $(foreach name,$(GRT_SETTINGS),$(name)=$(call config_value,$(name)))
 
 # the flow's command for the revision's own variant, each count fixed
 NOTCH_ORFS = $(ORFS) FLOW_VARIANT=notch NUM_CORES=$(NOTCH_CORES)
@@ -47,10 +52,11 @@ $(NOTCH_RESULTS)/outline.inputs: notch-force
 	@$(NOTCH_STAMP) $(NOTCH_BASE)/final.stamp $(NOTCH_OUTLINE_SCRIPTS) flow/config.mk NOTCH_CORES=$(NOTCH_CORES)
 $(NOTCH_RESULTS)/place.inputs: notch-force
 	@$(NOTCH_STAMP) flow/notch_place.tcl flow/notch_common.tcl flow/eco_common.tcl \
-		NOTCH_MAX_DISPLACEMENT=$(NOTCH_MAX_DISPLACEMENT) NOTCH_LEGALIZE_WINDOWS="$(NOTCH_LEGALIZE_WINDOWS)"
+		NOTCH_MAX_DISPLACEMENT=$(NOTCH_MAX_DISPLACEMENT) NOTCH_LEGALIZE_WINDOWS="$(NOTCH_LEGALIZE_WINDOWS)" \
+		NOTCH_SPREAD_PASSES=$(NOTCH_SPREAD_PASSES)
 $(NOTCH_RESULTS)/repair.inputs: notch-force
-	@$(NOTCH_STAMP) flow/notch.tcl flow/notch_common.tcl flow/eco_common.tcl \
-		NOTCH_SETUP_ITERATIONS=$(NOTCH_SETUP_ITERATIONS) NOTCH_GRT_ITERATIONS=$(NOTCH_GRT_ITERATIONS)
+	@$(NOTCH_STAMP) flow/notch.tcl flow/notch_common.tcl flow/eco_common.tcl flow/hold_mend.tcl \
+		NOTCH_GRT_ITERATIONS=$(NOTCH_GRT_ITERATIONS) $(NOTCH_GRT_SETTINGS)
 $(NOTCH_RESULTS)/route.inputs: notch-force
 	@$(NOTCH_STAMP) flow/notch_route.tcl NOTCH_ROUTE_END_ITERATION=$(NOTCH_ROUTE_END_ITERATION) \
 		NOTCH_ROUTE_ATTEMPTS=$(NOTCH_ROUTE_ATTEMPTS)
@@ -65,16 +71,19 @@ $(NOTCH_RESULTS)/notch_outline.odb: $(NOTCH_RESULTS)/outline.inputs | $(NOTCH_BA
 
 $(NOTCH_RESULTS)/notch_place.odb: $(NOTCH_RESULTS)/notch_outline.odb $(NOTCH_RESULTS)/place.inputs
 	$(NOTCH_ORFS) RUN_SCRIPT=$(CURDIR)/flow/notch_place.tcl RUN_LOG_NAME_STEM=6_0_notch_place \
-		NOTCH_MAX_DISPLACEMENT=$(NOTCH_MAX_DISPLACEMENT) NOTCH_LEGALIZE_WINDOWS="$(NOTCH_LEGALIZE_WINDOWS)" run
+		NOTCH_MAX_DISPLACEMENT=$(NOTCH_MAX_DISPLACEMENT) NOTCH_LEGALIZE_WINDOWS="$(NOTCH_LEGALIZE_WINDOWS)" \
+		NOTCH_SPREAD_PASSES=$(NOTCH_SPREAD_PASSES) run
 	@test -s $@ || { echo "the revision's legalization step wrote no $@"; exit 1; }
 
 $(NOTCH_RESULTS)/notch_repaired.odb: $(NOTCH_RESULTS)/notch_place.odb $(NOTCH_RESULTS)/repair.inputs
 	$(NOTCH_ORFS) RUN_SCRIPT=$(CURDIR)/flow/notch.tcl RUN_LOG_NAME_STEM=6_0_notch_repair \
-		NOTCH_MAX_DISPLACEMENT=$(NOTCH_MAX_DISPLACEMENT) \
-		NOTCH_SETUP_ITERATIONS=$(NOTCH_SETUP_ITERATIONS) NOTCH_GRT_ITERATIONS=$(NOTCH_GRT_ITERATIONS) run
+		NOTCH_GRT_ITERATIONS=$(NOTCH_GRT_ITERATIONS) $(NOTCH_GRT_SETTINGS) run
 	@test -s $@ || { echo "the revision's repair step wrote no $@"; exit 1; }
 
+# the base's route gate on the revision's global route and repair
 $(NOTCH_RESULTS)/6_1_fill.odb: $(NOTCH_RESULTS)/notch_repaired.odb $(NOTCH_RESULTS)/route.inputs
+	flow/route_gate.sh $(NOTCH_LOGS)/6_0_notch_repair.log $(NOTCH_REPORTS)/notch_grt_timing.rpt \
+		$(NOTCH_BASE)/clock_period.txt
 	$(NOTCH_ORFS) RUN_SCRIPT=$(CURDIR)/flow/notch_route.tcl RUN_LOG_NAME_STEM=6_0_notch_route \
 		NOTCH_ROUTE_END_ITERATION=$(NOTCH_ROUTE_END_ITERATION) NOTCH_ROUTE_ATTEMPTS=$(NOTCH_ROUTE_ATTEMPTS) run
 	@test -s $@ || { echo "the revision's route step wrote no $@"; exit 1; }
