@@ -1,6 +1,6 @@
-# The notch revision, last step: the nets that lost their wires in
-# flow/notch.tcl are routed in detail along new global routes, with every
-# other net's wires kept, and the fill cells go back.
+# The notch revision, last step: every signal net, whose wires
+# flow/notch.tcl took off, is routed in detail along the new global routes,
+# and the fill cells go back.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 source_env_var_if_exists PLATFORM_TCL
@@ -19,15 +19,14 @@ foreach net [$block getNets] {
 }
 utl::info FLW 114 "$unrouted nets without wires go to the detailed router"
 
-# Iterations 0 to 2 route only the nets without wires (the router's
-# incremental mode). Later iterations rework every violation on the die,
-# the base's own ones too.
+# The router runs as in the base's route stage, up to
+# NOTCH_ROUTE_END_ITERATION (the base's DETAILED_ROUTE_END_ITERATION).
 #
-# The router stops with DRT-1231 on a pin that its moved neighbours left
-# without an access point, also on a net that kept its wires. That net then
-# loses its wires too and the route starts again, at most
-# NOTCH_ROUTE_ATTEMPTS times in all. The router names the pin only in the
-# log, so the step reads its own log.
+# The router stops with DRT-1231 on a pin without an access point. That
+# pin's net then loses its wires and the route starts again, at most
+# NOTCH_ROUTE_ATTEMPTS times in all (run notch_1, on a route that kept most
+# wires). The router names the pin only in the log, so the step reads its
+# own log.
 proc notch_pins_without_access { log } {
   set pins {}
   set file [open $log]
@@ -43,12 +42,13 @@ set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 set cleared {}
 for { set attempt 1 } { 1 } { incr attempt } {
   if { ![catch { log_cmd detailed_route -droute_end_iter $::env(NOTCH_ROUTE_END_ITERATION) -verbose 1 \
-                   -output_drc $reports/6_0_notch_drc.rpt } error] } {
+                   -drc_report_iter_step 5 -output_drc $reports/6_0_notch_drc.rpt } error] } {
     break
   }
+  # only a net that still has wires can give the pin room
   set pins {}
   foreach pin [notch_pins_without_access $log] {
-    if { $pin ni $cleared } {
+    if { $pin ni $cleared && [[[$block findITerm $pin] getNet] getWire] != "NULL" } {
       lappend pins $pin
     }
   }
@@ -57,9 +57,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
   }
   foreach pin $pins {
     set net [[$block findITerm $pin] getNet]
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
+    odb::dbWire_destroy [$net getWire]
     lappend cleared $pin
     utl::warn FLW 115 "route attempt $attempt stopped at $pin; net [$net getName] loses its wires"
   }
