@@ -49,13 +49,11 @@ What changes
      - those of ``base`` are removed and ``flow/notch_blockage.tcl`` makes
        them again from the new die polygon
    * - cells in the strip
-     - legalized west of the new edge with every other cell locked
-   * - the strip cells' nets and the cells on them
-     - repaired (``repair_design``, then threshold swaps and sizing for
-       setup) with every other cell and net held
+     - placed again west of the new edge by incremental global placement,
+       which moves the other cells too; the clock tree's cells stay
    * - wires
-     - the nets of moved, new and resized cells, the lookup nets and every
-       net with a wire in the strip are routed again; all other wires stay
+     - every signal net is routed again, globally and in detail, and
+       repaired as in the base's global route step
 
 Steps
 =====
@@ -69,13 +67,13 @@ Steps
    * - outline, rows, taps, grid, pins
      - ``flow/notch_outline.tcl``
      - ``notch_outline.odb``, the strip's cells and the nets to route again
-   * - legalization of the strip's cells
+   * - placement of the strip's cells
      - ``flow/notch_place.tcl``
      - ``notch_place.odb``
-   * - repair, wires of the touched nets removed, global route
-     - ``flow/notch.tcl``
+   * - wires removed, global route and repair, route gate
+     - ``flow/notch.tcl``, ``flow/route_gate.sh``
      - ``notch_repaired.odb``
-   * - detailed route of the touched nets, fill
+   * - detailed route, fill
      - ``flow/notch_route.tcl``
      - ``6_1_fill.odb``
    * - extraction, final report, GDS
@@ -93,32 +91,24 @@ renews the system-reserved obstructions outside the polygon but clears the
 routing tracks. The kit's track script makes them again from the unchanged
 die box, and the step stops (``FLW-0107``) unless they equal the base's.
 
-Legalization runs ``detailed_placement`` with every cell outside the strip
-locked, so that only the strip's cells move, each to the nearest free site
-within ``NOTCH_MAX_DISPLACEMENT`` (60 um), and then ``improve_placement``
-under the same lock, which moves the same cells closer to their nets. The
-repair holds every cell and net with ``dont_touch`` except the strip cells'
-nets and the cells on them, so the base's own timing misses elsewhere are
-left as they are. Pin swaps and hold buffers would connect to held nets
-(``ODB-0373``), so setup takes threshold swaps and sizing only and hold is
-not repaired; the moved paths only gain wire. New and resized cells are then
-legalized the same way, and the touched nets lose their wires.
+The strip's cells start unplaced and ``global_placement -incremental`` at
+the base's ``PLACE_DENSITY`` places them among the other cells, which it
+moves as well; the clock tree's buffers and gates are held. The legalizer
+then places every cell, and cells that keep their sites get the base's
+orientation back. Held in place, the other cells leave the strip's cells
+only the gaps between them, far from their nets: in run ``notch_4`` the
+global route's demand then grew by 44% and did not clear its overflow.
 
-The global router routes only the nets without wires and counts the kept
-wires as blockages. The nets that crossed the strip kept the base's guides
-until then, which cross the new notch, and the router's incremental mode
-would take only the nets that it saw change in its own session, so the
-repair step ends with a full ``global_route`` call with the base's 10 extra
-iterations and layer adjustments.
-
-The detailed router's incremental mode routes only nets without wires in
-its iterations 0 to 2 and leaves the wires of every other net, the base's
-violations among them, alone. From iteration 3 on it reworks every violation
-on the die, so the route step stops after iteration 2
-(``NOTCH_ROUTE_END_ITERATION``). The router can stop with ``DRT-1231`` on a
-pin that the legalized strip cells left without an access point, also on a
-net that kept its wires. The step then takes that net's wires off and
-routes again, at most ``NOTCH_ROUTE_ATTEMPTS`` (4) times.
+Every signal net then loses its wires, and the repair step routes the
+whole design globally with the capacity held back by
+``NOTCH_GRT_ADJUSTMENTS`` (the base's by default) and repairs it as
+``flow/global_route.tcl`` does (slew with its margin, setup with 50 ps,
+hold in mending rounds, each followed by legalization and an incremental
+route). The base's route gate (``flow/route_gate.sh``) judges the result
+before the detailed route, which runs in full up to the base's last
+iteration. Should the router stop with ``DRT-1231`` on a pin whose net has
+wires, that net loses them and the route starts again, at most
+``NOTCH_ROUTE_ATTEMPTS`` (4) times.
 
 Checks
 ======
@@ -213,3 +203,11 @@ utilization on the legalized database. Setup there read -1,011.8 ps on
 placement parasitics, and the repair step's legalization stopped with
 DPL-0036, so the revision has no routed database on that base
 (``runs/notch_1.rst``).
+
+On run route_13's base (``runs/notch_4.rst``) the strip's 6,056 cells,
+spread to the free gaps with every other cell held, moved 11.8% of the
+instances, but the global route kept 15,490 gcells over capacity after 20
+extra iterations. Placed again by incremental global placement, the
+revision's global route came to 513 gcells over capacity after 20, all at
+the inner corner, while 85.4% of the instances moved, against the limit
+of 20%.

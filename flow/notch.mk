@@ -17,6 +17,9 @@ NOTCH_ROUTE_END_ITERATION ?= $(call config_value,DETAILED_ROUTE_END_ITERATION)
 NOTCH_ROUTE_ATTEMPTS ?= 4
 # the global route's extra iterations, as the base's
 NOTCH_GRT_ITERATIONS ?= $(GRT_ITERATIONS)
+# Capacity held back from the global router, as the base's
+# (flow/global_route.tcl) unless set.
+NOTCH_GRT_ADJUSTMENTS ?= M2-M4 0.25 M5-M7 0.10
 # the base's repair settings for the revision's global route (flow/notch.tcl)
 NOTCH_GRT_SETTINGS = $(foreach name,$(GRT_SETTINGS),$(name)=$(call config_value,$(name)))
 
@@ -41,7 +44,7 @@ $(NOTCH_RESULTS)/place.inputs: notch-force
 	@$(NOTCH_STAMP) flow/notch_place.tcl flow/notch_common.tcl PLACE_DENSITY=$(NOTCH_PLACE_DENSITY)
 $(NOTCH_RESULTS)/repair.inputs: notch-force
 	@$(NOTCH_STAMP) flow/notch.tcl flow/notch_common.tcl flow/eco_common.tcl flow/hold_mend.tcl \
-		NOTCH_GRT_ITERATIONS=$(NOTCH_GRT_ITERATIONS) $(NOTCH_GRT_SETTINGS)
+		NOTCH_GRT_ITERATIONS=$(NOTCH_GRT_ITERATIONS) NOTCH_GRT_ADJUSTMENTS="$(NOTCH_GRT_ADJUSTMENTS)" $(NOTCH_GRT_SETTINGS)
 $(NOTCH_RESULTS)/route.inputs: notch-force
 	@$(NOTCH_STAMP) flow/notch_route.tcl NOTCH_ROUTE_END_ITERATION=$(NOTCH_ROUTE_END_ITERATION) \
 		NOTCH_ROUTE_ATTEMPTS=$(NOTCH_ROUTE_ATTEMPTS)
@@ -61,7 +64,8 @@ $(NOTCH_RESULTS)/notch_place.odb: $(NOTCH_RESULTS)/notch_outline.odb $(NOTCH_RES
 
 $(NOTCH_RESULTS)/notch_repaired.odb: $(NOTCH_RESULTS)/notch_place.odb $(NOTCH_RESULTS)/repair.inputs
 	$(NOTCH_ORFS) RUN_SCRIPT=$(CURDIR)/flow/notch.tcl RUN_LOG_NAME_STEM=6_0_notch_repair \
-		NOTCH_GRT_ITERATIONS=$(NOTCH_GRT_ITERATIONS) $(NOTCH_GRT_SETTINGS) run
+		NOTCH_GRT_ITERATIONS=$(NOTCH_GRT_ITERATIONS) NOTCH_GRT_ADJUSTMENTS="$(NOTCH_GRT_ADJUSTMENTS)" \
+		$(NOTCH_GRT_SETTINGS) run
 	@test -s $@ || { echo "the revision's repair step wrote no $@"; exit 1; }
 
 # the base's route gate on the revision's global route and repair

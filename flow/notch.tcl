@@ -42,10 +42,12 @@ foreach net [$block getNets] {
 }
 utl::info FLW 121 "$destroyed signal nets lose their wires"
 
-# global route with the base's layers and adjustments
+# global route with the base's layers, and capacity held back on them by
+# NOTCH_GRT_ADJUSTMENTS (layers, share, ...)
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.10
+foreach {layers share} $::env(NOTCH_GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $share
+}
 global_route -congestion_iterations $::env(NOTCH_GRT_ITERATIONS) -congestion_report_iter_step 5 \
   -allow_congestion -verbose -congestion_report_file $reports/notch_congestion.rpt
 
