@@ -634,4 +634,7 @@ did not reach.
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_9's base: legalized and checked, repair stopped), :doc:`notch_2`
 (route_10's base: legalization stopped with DPL-0036) and :doc:`notch_3`
-(route_11's base: legalized and repaired, stopped in its global route; route_12's base: 16 cells without a site, runs/route_13.rst).
+(route_11's base: legalized and repaired, stopped in its global route; route_12's base: 16 cells without a site, runs/route_13.rst),
+and :doc:`notch_4` (route_13's base: the strip's cells alone left 15,490
+gcells over capacity, placed again with their neighbours 513 but 85.4% of
+the instances moved; stopped in its global route).
