@@ -112,6 +112,13 @@ checks, among them the taps of the cut rows::
 
   SIGNOFF PARTIAL emmet_fcc_notch (not signed off): 5 passed; not run: ...
 
+A middle way was probed outside the flow: the strip's cells placed again
+with only the 6,162 cells within 25 um west of the new edge free (clock
+cells held). Those 12,212 moved instances are already 22% of the check's
+count, global placement still ended at HPWL 729,417 um, and the legalizer
+left 40 cells without a site (DPL-0036); its global route did not finish
+within the probe's 15 minutes.
+
 What it shows
 =============
 
