@@ -21,7 +21,8 @@ The locked legalization took 50 minutes on route_11's base (run notch_3).
 The step now first puts each strip cell on the nearest free gap of its
 width, row by row, and then moves it to the gap nearest the middle of its
 nets where that shortens its wire (commits 32a10cf and 8fee47a). The
-legalizer then moved nothing, and the step took 20 seconds::
+legalizer then moved nothing, and the step took 20 seconds without the
+passes and about a minute with them::
 
   [INFO FLW-0120] 6056 cells spread to free sites, 316332 um in all, at most 192.7 um
   [INFO FLW-0123] spread pass 1: 2439 cells nearer their nets, 86548 um less wire
@@ -32,8 +33,8 @@ The revision's check passed this database (a copy written by the same
 procedures outside the flow) with 11.8% of the instances moved or removed
 (6,460 moved, among them the 404 end caps, and 120 removed). But the cells
 lay 52 um on average from where they stood, on the few free sites that the
-base leaves, and 855 line-state registers went east along the south leg's
-top rows up to x 177 um. After every signal wire was taken off, the global
+base leaves, and line-state registers of the strip went east along the
+south leg's top rows up to x 177 um. After every signal wire was taken off, the global
 route left 19,768 gcells over capacity after 5 extra iterations and 15,490
 after 20, around the inner corner and through the notch (the base: 13 and
 none). Setup read -750 ps and hold -511 ps on placement parasitics, the
@@ -62,18 +63,21 @@ tree's 1,716 buffers and gates held, then legalizes every cell (25 s and
   original HPWL          564681.6 u
   legalized HPWL         583533.6 u
 
-The wire is 8% over the base's 538,498 um, setup and hold on placement
-parasitics read -168 and -235 ps, and the global route left 787 gcells
-over capacity after 5 extra iterations and 513 after 20, all at the inner
-corner. But nearly every instance moves::
+The wire is 8% over the 538,683 um of the base's own legalization in its
+global route step, setup and hold on placement parasitics read -168 and
+-235 ps, and the global route left 787 gcells over capacity after 5 extra
+iterations and 513 after 20, all at the inner corner (that run, with the
+base's 50 iterations, was stopped at the 24th for time). But nearly every
+instance moves::
 
   FAIL moved share: 85.4% of the base's 55761 instances (fill cells aside) moved, removed or added (47484 moved, 120 removed, 0 added; 0 more resized in place), limit 20%
 
 The repair step now takes every signal wire off and routes and repairs the
 whole design as the base's global route step does, then the route gate
-judges it and the detailed route runs in full (commit 6e00a74). After its
-20 extra iterations the router took the trunk's rule off ``clknet_0_clk``
-(GRT-0273) and began another 20, and the run was stopped there for time.
+judges it and the detailed route runs in full (commit 6e00a74). Run again
+with 20 extra iterations, the router took the trunk's rule off
+``clknet_0_clk`` after them (GRT-0273) and began another 20, and the run
+was stopped there for time.
 With less capacity held back for the detailed router
 (``NOTCH_GRT_ADJUSTMENTS`` of 0.15 on M2 to M4 and 0.05 on M5 to M7,
 against the base's 0.25 and 0.10), 630, 321 and 364 gcells were over
@@ -92,12 +96,12 @@ repair or the route gate.
      - strip cells alone
      - placed again
    * - step time
-     - 20 s
-     - 31 s
+     - about 1 min
+     - 37 s
    * - instances moved or removed (check)
      - 11.8%
      - 85.4%
-   * - HPWL after legalization (um; base 538,498)
+   * - HPWL after legalization (um; base 538,683)
      - 768,618
      - 583,534
    * - setup / hold, placement parasitics (ps)
