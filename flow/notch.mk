@@ -9,8 +9,21 @@ NOTCH_CHECK_BASE = --base $(NOTCH_BASE)/6_final.odb --floorplan $(NOTCH_BASE)/2_
 NOTCH_OUTLINE_SCRIPTS := flow/notch_outline.tcl flow/notch_blockage.tcl flow/outline.tcl \
 	flow/eco_common.tcl flow/pin_order.txt
 
-# the base's target density for the revision's incremental global placement
-NOTCH_PLACE_DENSITY = $(call config_value,PLACE_DENSITY)
+# The strip's cells may travel this far (um) in legalization with the other
+# cells locked. After a failure they are legalized again with the placed
+# cells within each of these windows (um) around them free too, until one
+# places them all (flow/notch_common.tcl). On the placement of run strip_2,
+# whose base keeps the strip nearly free, 120 um placed its 641 cells up to
+# 89.5 um away and setup on placement parasitics fell from -29.5 to
+# -79.7 ps; 30 um left 44 without a site, the 10 um window placed them with
+# 493 neighbours shifted, and setup stayed at -29.4 ps. Each took about 30 s.
+NOTCH_MAX_DISPLACEMENT ?= 30
+NOTCH_LEGALIZE_WINDOWS ?= 10 20 40
+# Before that the strip's cells go to the nearest free gaps, and then in
+# passes nearer their nets (flow/notch_common.tcl). On route_13's base two
+# passes took the strip cells' wire from 905,704 to 802,397 um of HPWL,
+# and setup on placement parasitics from -1,163 to -750 ps.
+NOTCH_SPREAD_PASSES ?= 2
 # The detailed router's iterations, as the base's, and its restarts after a
 # pin without access (flow/notch_route.tcl).
 NOTCH_ROUTE_END_ITERATION ?= $(call config_value,DETAILED_ROUTE_END_ITERATION)
@@ -41,7 +54,9 @@ notch-force:
 $(NOTCH_RESULTS)/outline.inputs: notch-force
 	@$(NOTCH_STAMP) $(NOTCH_BASE)/final.stamp $(NOTCH_OUTLINE_SCRIPTS) flow/config.mk NOTCH_CORES=$(NOTCH_CORES)
 $(NOTCH_RESULTS)/place.inputs: notch-force
-	@$(NOTCH_STAMP) flow/notch_place.tcl flow/notch_common.tcl PLACE_DENSITY=$(NOTCH_PLACE_DENSITY)
+	@$(NOTCH_STAMP) flow/notch_place.tcl flow/notch_common.tcl flow/eco_common.tcl \
+		NOTCH_MAX_DISPLACEMENT=$(NOTCH_MAX_DISPLACEMENT) NOTCH_LEGALIZE_WINDOWS="$(NOTCH_LEGALIZE_WINDOWS)" \
+		NOTCH_SPREAD_PASSES=$(NOTCH_SPREAD_PASSES)
 $(NOTCH_RESULTS)/repair.inputs: notch-force
 	@$(NOTCH_STAMP) flow/notch.tcl flow/notch_common.tcl flow/eco_common.tcl flow/hold_mend.tcl \
 		NOTCH_GRT_ITERATIONS=$(NOTCH_GRT_ITERATIONS) NOTCH_GRT_ADJUSTMENTS="$(NOTCH_GRT_ADJUSTMENTS)" $(NOTCH_GRT_SETTINGS)
@@ -59,7 +74,8 @@ $(NOTCH_RESULTS)/notch_outline.odb: $(NOTCH_RESULTS)/outline.inputs | $(NOTCH_BA
 
 $(NOTCH_RESULTS)/notch_place.odb: $(NOTCH_RESULTS)/notch_outline.odb $(NOTCH_RESULTS)/place.inputs
 	$(NOTCH_ORFS) RUN_SCRIPT=$(CURDIR)/flow/notch_place.tcl RUN_LOG_NAME_STEM=6_0_notch_place \
-		PLACE_DENSITY=$(NOTCH_PLACE_DENSITY) run
+		NOTCH_MAX_DISPLACEMENT=$(NOTCH_MAX_DISPLACEMENT) NOTCH_LEGALIZE_WINDOWS="$(NOTCH_LEGALIZE_WINDOWS)" \
+		NOTCH_SPREAD_PASSES=$(NOTCH_SPREAD_PASSES) run
 	@test -s $@ || { echo "the revision's legalization step wrote no $@"; exit 1; }
 
 $(NOTCH_RESULTS)/notch_repaired.odb: $(NOTCH_RESULTS)/notch_place.odb $(NOTCH_RESULTS)/repair.inputs
