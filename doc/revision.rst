@@ -49,8 +49,8 @@ What changes
      - those of ``base`` are removed and ``flow/notch_blockage.tcl`` makes
        them again from the new die polygon
    * - cells in the strip
-     - placed again west of the new edge by incremental global placement,
-       which moves the other cells too; the clock tree's cells stay
+     - moved to free gaps west of the new edge, near their nets; the other
+       cells stay unless the legalizer needs them to shift
    * - wires
      - every signal net is routed again, globally and in detail, and
        repaired as in the base's global route step
@@ -91,13 +91,18 @@ renews the system-reserved obstructions outside the polygon but clears the
 routing tracks. The kit's track script makes them again from the unchanged
 die box, and the step stops (``FLW-0107``) unless they equal the base's.
 
-The strip's cells start unplaced and ``global_placement -incremental`` at
-the base's ``PLACE_DENSITY`` places them among the other cells, which it
-moves as well; the clock tree's buffers and gates are held. The legalizer
-then places every cell, and cells that keep their sites get the base's
-orientation back. Held in place, the other cells leave the strip's cells
-only the gaps between them, far from their nets: in run ``notch_4`` the
-global route's demand then grew by 44% and did not clear its overflow.
+Each of the strip's cells goes to the nearest free gap of its size, row by
+row, and then, in two passes, to the free gap nearest the middle of its
+nets where that shortens its wire (``flow/notch_common.tcl``). The
+legalizer then confirms them with every other cell locked; should a cell
+find no site, the cells within a growing window around the strip's cells
+are freed too, and those that keep their sites get the base's orientation
+back. The rows beside the strip are about three quarters full, so the
+strip's cells land far from their nets: in run ``notch_4`` they travelled
+52 um on average, the global route's demand grew by 44% and its overflow
+did not clear. Placed again by incremental global placement with their
+neighbours, the revision came near a clean global route, but 85.4% of the
+instances moved, against the limit of 20%, so the flow does not do that.
 
 Every signal net then loses its wires, and the repair step routes the
 whole design globally with the capacity held back by
