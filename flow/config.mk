@@ -169,6 +169,8 @@ export GRT_SETUP_MARGIN = 50
 export GRT_HOLD_MARGIN = 15
 # slew repair margin in percent (flow/global_route.tcl)
 export GRT_SLEW_MARGIN = 25
+# fanout limit of the global route's repair (flow/global_route.tcl)
+export GRT_MAX_FANOUT = 64
 export GRT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # ECO stage
 # the ECO stage on the routed database (flow/eco_route.tcl), before the fill

@@ -35,6 +35,12 @@ set_dont_use $::env(DONT_USE)
 set ::clock_tree_built 1
 read_sdc $results/4_cts.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Repair splits nets of more than GRT_MAX_FANOUT loads. The placement's
+# repair left a BUFx10 driving 115 loads over 15 um, and in run route_15
+# its extracted wire to the farthest buffer took 150 ps and left 68 pins
+# over the slew limit at the slow corner, which no flavour swap could mend.
+set_max_fanout $::env(GRT_MAX_FANOUT) [current_design]
 source $flow/scan_repair.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
