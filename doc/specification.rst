@@ -636,8 +636,10 @@ arrive after the earliest register without it is taken out, and the tree's
 cells are held while the stage repairs setup and hold.
 Each macro clock pin has a BUFx12f of its own beside the pin, fed from the
 net of leaf buffers nearby whose arrival, plus that buffer's delay, lands
-nearest the registers' mean at SS. The macros are thus clocked at the
-registers' leaf level and not by a tree of their own. ``reg_clk`` is a small tree of its own.
+nearest the registers' mean at SS. A macro buffer more than 50 um from the
+driver of that net is fed instead from a copy of the driver placed beside
+it, so that the long wire to the macro carries no leaf buffer. The macros
+are thus clocked at the registers' leaf level and not by a tree of their own. ``reg_clk`` is a small tree of its own.
 
 Port registers lie within 5% of the period (45.5 ps) of the mean arrival at
 the registers, at every corner. The miss table's ``entry_open`` registers are

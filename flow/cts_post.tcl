@@ -328,6 +328,49 @@ if { $restored > 0 } {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 }
+
+# The east end of the data row has few registers, so its macros' buffers
+# hang 70 um or more from the driver of their feed, a net of leaf buffers.
+# Extracted, such a net gave 206 to 220 ps of slew at three of them, against
+# 83 to 97 ps on the global route, and put them 63 to 69 ps after the
+# registers' mean (run route_13). So the macro buffers over 50 um from their
+# feed's driver are fed from a copy of that driver beside it, on the same
+# input net, and the long wire carries only their pins.
+set repeater_reach [expr { 50 * [$block getDbUnitsPerMicron] }]
+set far_feeds [dict create]
+for { set index 0 } { $index < $macro_leaves } { incr index } {
+  set buffer [$block findInst clkbuf_macro_${index}_clk]
+  set feed [[$buffer findITerm A] getNet]
+  lassign [$buffer getLocation] x y
+  lassign [[clock_driver $feed] getLocation] driver_x driver_y
+  if { abs($x - $driver_x) + abs($y - $driver_y) > $repeater_reach } {
+    dict lappend far_feeds $feed $buffer
+  }
+}
+set repeaters {}
+dict for {feed buffers} $far_feeds {
+  set driver [clock_driver $feed]
+  set name clkbuf_macro_feed_[llength $repeaters]_clk
+  set repeater [odb::dbInst_create $block [$driver getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$repeater findITerm A] connect [[$driver findITerm A] getNet]
+  [$repeater findITerm Y] connect $net
+  foreach buffer $buffers {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+  }
+  lassign [$driver getLocation] x y
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  lappend repeaters "$name ([llength $buffers] beside [$driver getName])"
+}
+utl::info FLW 96 "[llength $repeaters] macro feed repeaters: [join $repeaters {, }]"
+if { $repeaters != {} } {
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
 set offsets {}
 foreach entry $::fakeram_clock_pins {
   lappend offsets [expr { [clock_rise_arrival [[lindex $entry 0] findITerm clk]] - $register_mean }]
