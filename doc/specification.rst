@@ -621,12 +621,13 @@ carry a non-default rule of double spacing on M4 to M7 at the minimum width
 (the kit bars even multiples of it and bends in wide wires), and the
 tree is estimated with the wire model of M5 (19 ohm/um against the
 platform's 51 for clock nets). Root and branch buffers are BUFx24, BUFx16f
-and BUFx12f, with a repeater at least every 60 um. Every leaf drives at most
+and BUFx12f, with a repeater at least every 60 um, and every buffer and
+gate of the tree of ``clk`` is SLVT. Every leaf drives at most
 eight flops, and the free tree's leaves are BUFx12f clusters within 20 um,
 so that each leaf stays within its region or channel and the clock pin slew
 stays under the 60 ps limit at TT.
 
-Every clock gate is an ICGx5 (LVT), since each gate drives the root of its
+Every clock gate is an ICGx5, since each gate drives the root of its
 own branch, up to 120 um long (the record register's gate serves both
 halves). The builder balances the gated branches against the free tree
 with delay buffers. It takes the branch with no delay buffer as the slowest,

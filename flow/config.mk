@@ -101,13 +101,15 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 # build ignores -balance_levels (CTS-0132) and -delay_buffer_derate, whose
 # values 0 and 0.5 gave route_10's tree bit for bit, and -no_insertion_delay
 # doubled the registers' spread (run clock_2). flow/cts_post.tcl takes out
-# the delay buffers that only make registers late (17 of 35, run clock_3).
+# the delay buffers that only make registers late (17 of 35, run clock_3),
+# and first sets every buffer and gate of the tree of clk to SLVT (run
+# clock_5), so the macros' buffers are SLVT too.
 # The builder's own non-default rule is left off, since repair_timing can
 # stop with ODB-0445 on it, and flow/cts_post.tcl puts one on the trunk
 # after repair.
 export CTS_GATE_CELL = ICGx5_ASAP7_75t_L
 export CTS_LEAF_FANOUT = 8
-export CTS_MACRO_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_MACRO_LEAF_BUFFER = BUFx12f_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
 	-sink_clustering_buffer BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
 	-buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \

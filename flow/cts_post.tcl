@@ -3,6 +3,39 @@ source [file dirname [info script]]/clock_leaves.tcl
 # the tree's fanout limit lifted
 set_max_fanout 1000000 [current_design]
 
+# The tree of clk takes SLVT buffers and gates. With LVT cells, eight or
+# nine deep, its latest register came 440.9 ps after the port at SS on the
+# global route against the specification's 400 ps, and the setup repair
+# after the global route swapped five of its cells to SLVT on its own (run
+# route_13). They are swapped before the tree is trimmed and the macros are
+# fed, so that every later step times the cells that stay.
+proc clock_tree_cells { net } {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if { [$iterm isOutputSignal] || ![regexp {^(BUF|ICG)} $name] } {
+      continue
+    }
+    lappend cells $inst
+    set output [$inst findITerm [expr { [string match ICG* $name] ? "GCLK" : "Y" }]]
+    if { [$output getNet] != "NULL" } {
+      lappend cells {*}[clock_tree_cells [$output getNet]]
+    }
+  }
+  return $cells
+}
+set block [ord::get_db_block]
+set swapped 0
+foreach inst [clock_tree_cells [[$block findBTerm clk] getNet]] {
+  set name [[$inst getMaster] getName]
+  if { [regsub {_L$} $name _SL faster] } {
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    incr swapped
+  }
+}
+utl::info FLW 97 "$swapped cells of the tree of clk set to SLVT"
+
 # Port budgets count from the mean clock arrival once the tree stands, so
 # the constraints are read again before the tree is trimmed and repaired.
 set ::clock_tree_built 1
@@ -110,7 +143,7 @@ proc clock_early_branches { net delay floor } {
   }
   return $branches
 }
-set pad_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set pad_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set pad_delay 15
 set moved {}
 set pads 0
