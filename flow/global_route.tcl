@@ -93,6 +93,28 @@ if { $::env(GRT_REPAIR) } {
   # corner on the extracted ones, most of them scan enable pins; the
   # extracted resistance of routed nets was a median 1.36 times the layer
   # values (run route_9, above).
+  # The setup repair swapped five cells of the tree of clk to SLVT in run
+  # route_13 (the gates' root clkbuf_0_clk among them), after the tree
+  # stage had balanced the tree and fed the macros. On the same wires that
+  # took the earliest registers 19 ps earlier at the slow corner and the
+  # registers' spread from 90.4 to 98.0 ps, and the lookup input registers
+  # missed the port skew in sign-off. The tree's buffers are held through
+  # the repair, as in the tree stage. Its clock gates stay free, since a
+  # held gate stops the repair with RSZ-3006 where it buffers the gate's
+  # enable.
+  set tree_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+        $inst setDoNotTouch 1
+        lappend tree_cells $inst
+        break
+      }
+    }
+  }
   repair_design -verbose -slew_margin $::env(GRT_SLEW_MARGIN)
   grt_incremental
   repair_timing -setup -verbose -setup_margin $::env(GRT_SETUP_MARGIN) \
@@ -115,6 +137,9 @@ if { $::env(GRT_REPAIR) } {
     }
   }
   check_placement
+  foreach inst $tree_cells {
+    $inst setDoNotTouch 0
+  }
   utl::info FLW 112 "global route after repair: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 }
 
