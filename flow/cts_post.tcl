@@ -36,6 +36,52 @@ foreach inst [clock_tree_cells [[$block findBTerm clk] getNet]] {
 }
 utl::info FLW 97 "$swapped cells of the tree of clk set to SLVT"
 
+# Below 200 registers the builder leaves a gate's leaf buffers where its
+# H-tree ends, up to 87 um from their flops (clkbuf_3_6_0 of the lookup's
+# second stage, whose leaf had a pin at 60.8 ps of slew at TT in run
+# route_13). A leaf buffer over 30 um from the centre of its flops moves to
+# that centre, so that its input wire, which carries one pin, is the long
+# one.
+set leaf_reach [expr { 30 * [$block getDbUnitsPerMicron] }]
+set centred 0
+foreach inst [clock_tree_cells [[$block findBTerm clk] getNet]] {
+  if { ![string match BUF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if { $output == "NULL" } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    if { [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]] } {
+      set xs {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if { $xs == {} } {
+    continue
+  }
+  set x [expr { int([tcl::mathop::+ {*}$xs] / [llength $xs]) }]
+  set y [expr { int([tcl::mathop::+ {*}$ys] / [llength $ys]) }]
+  lassign [$inst getLocation] inst_x inst_y
+  if { abs($x - $inst_x) + abs($y - $inst_y) > $leaf_reach } {
+    $inst setLocation $x $y
+    incr centred
+  }
+}
+utl::info FLW 98 "$centred leaf buffers of clk moved to the centre of their flops"
+if { $centred > 0 } {
+  detailed_placement
+}
+
 # Port budgets count from the mean clock arrival once the tree stands, so
 # the constraints are read again before the tree is trimmed and repaired.
 set ::clock_tree_built 1
