@@ -625,7 +625,9 @@ and BUFx12f, with a repeater at least every 60 um, and every buffer and
 gate of the tree of ``clk`` is SLVT. Every leaf drives at most
 eight flops, and the free tree's leaves are BUFx12f clusters within 20 um,
 so that each leaf stays within its region or channel and the clock pin slew
-stays under the 60 ps limit at TT.
+stays under the 60 ps limit at TT. A leaf buffer more than 30 um from the
+centre of its flops, as the builder leaves some in the gated branches, is
+moved to that centre.
 
 Every clock gate is an ICGx5, since each gate drives the root of its
 own branch, up to 120 um long (the record register's gate serves both

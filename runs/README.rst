@@ -560,6 +560,17 @@ did not reach.
      - `-`
      - `-`
      - `-`
+   * - :doc:`clock_5`
+     - route_13's placement, tree stage with repairs (4 threads), SLVT
+       tree, leaf buffers centred and macro feed copies; clock check on the
+       global route passes at SS, insertion misses at TT and FF
+     - +8.8
+     - `-`
+     - 10.0
+     - `-`
+     - `-`
+     - `-`
+     - `-`
    * - :doc:`west_1`
      - global route and its repair, west part held to 80% in global
        placement (probe, 4 threads); no detailed route
