@@ -621,12 +621,15 @@ carry a non-default rule of double spacing on M4 to M7 at the minimum width
 (the kit bars even multiples of it and bends in wide wires), and the
 tree is estimated with the wire model of M5 (19 ohm/um against the
 platform's 51 for clock nets). Root and branch buffers are BUFx24, BUFx16f
-and BUFx12f, with a repeater at least every 60 um. Every leaf drives at most
+and BUFx12f, with a repeater at least every 60 um, and every buffer and
+gate of the tree of ``clk`` is SLVT. Every leaf drives at most
 eight flops, and the free tree's leaves are BUFx12f clusters within 20 um,
 so that each leaf stays within its region or channel and the clock pin slew
-stays under the 60 ps limit at TT.
+stays under the 60 ps limit at TT. A leaf buffer more than 30 um from the
+centre of its flops, as the builder leaves some in the gated branches, is
+moved to that centre.
 
-Every clock gate is an ICGx5 (LVT), since each gate drives the root of its
+Every clock gate is an ICGx5, since each gate drives the root of its
 own branch, up to 120 um long (the record register's gate serves both
 halves). The builder balances the gated branches against the free tree
 with delay buffers. It takes the branch with no delay buffer as the slowest,
@@ -636,8 +639,10 @@ arrive after the earliest register without it is taken out, and the tree's
 cells are held while the stage repairs setup and hold.
 Each macro clock pin has a BUFx12f of its own beside the pin, fed from the
 net of leaf buffers nearby whose arrival, plus that buffer's delay, lands
-nearest the registers' mean at SS. The macros are thus clocked at the
-registers' leaf level and not by a tree of their own. ``reg_clk`` is a small tree of its own.
+nearest the registers' mean at SS. A macro buffer more than 50 um from the
+driver of that net is fed instead from a copy of the driver placed beside
+it, so that the long wire to the macro carries no leaf buffer. The macros
+are thus clocked at the registers' leaf level and not by a tree of their own. ``reg_clk`` is a small tree of its own.
 
 Port registers lie within 5% of the period (45.5 ps) of the mean arrival at
 the registers, at every corner. The miss table's ``entry_open`` registers are

@@ -3,6 +3,85 @@ source [file dirname [info script]]/clock_leaves.tcl
 # the tree's fanout limit lifted
 set_max_fanout 1000000 [current_design]
 
+# The tree of clk takes SLVT buffers and gates. With LVT cells, eight or
+# nine deep, its latest register came 440.9 ps after the port at SS on the
+# global route against the specification's 400 ps, and the setup repair
+# after the global route swapped five of its cells to SLVT on its own (run
+# route_13). They are swapped before the tree is trimmed and the macros are
+# fed, so that every later step times the cells that stay.
+proc clock_tree_cells { net } {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if { [$iterm isOutputSignal] || ![regexp {^(BUF|ICG)} $name] } {
+      continue
+    }
+    lappend cells $inst
+    set output [$inst findITerm [expr { [string match ICG* $name] ? "GCLK" : "Y" }]]
+    if { [$output getNet] != "NULL" } {
+      lappend cells {*}[clock_tree_cells [$output getNet]]
+    }
+  }
+  return $cells
+}
+set block [ord::get_db_block]
+set swapped 0
+foreach inst [clock_tree_cells [[$block findBTerm clk] getNet]] {
+  set name [[$inst getMaster] getName]
+  if { [regsub {_L$} $name _SL faster] } {
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    incr swapped
+  }
+}
+utl::info FLW 97 "$swapped cells of the tree of clk set to SLVT"
+
+# Below 200 registers the builder leaves a gate's leaf buffers where its
+# H-tree ends, up to 87 um from their flops (clkbuf_3_6_0 of the lookup's
+# second stage, whose leaf had a pin at 60.8 ps of slew at TT in run
+# route_13). A leaf buffer over 30 um from the centre of its flops moves to
+# that centre, so that its input wire, which carries one pin, is the long
+# one.
+set leaf_reach [expr { 30 * [$block getDbUnitsPerMicron] }]
+set centred 0
+foreach inst [clock_tree_cells [[$block findBTerm clk] getNet]] {
+  if { ![string match BUF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if { $output == "NULL" } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    if { [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]] } {
+      set xs {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if { $xs == {} } {
+    continue
+  }
+  set x [expr { int([tcl::mathop::+ {*}$xs] / [llength $xs]) }]
+  set y [expr { int([tcl::mathop::+ {*}$ys] / [llength $ys]) }]
+  lassign [$inst getLocation] inst_x inst_y
+  if { abs($x - $inst_x) + abs($y - $inst_y) > $leaf_reach } {
+    $inst setLocation $x $y
+    incr centred
+  }
+}
+utl::info FLW 98 "$centred leaf buffers of clk moved to the centre of their flops"
+if { $centred > 0 } {
+  detailed_placement
+}
+
 # Port budgets count from the mean clock arrival once the tree stands, so
 # the constraints are read again before the tree is trimmed and repaired.
 set ::clock_tree_built 1
@@ -110,7 +189,7 @@ proc clock_early_branches { net delay floor } {
   }
   return $branches
 }
-set pad_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set pad_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set pad_delay 15
 set moved {}
 set pads 0
@@ -325,6 +404,49 @@ dict for {index outcome} $outcomes {
   }
 }
 if { $restored > 0 } {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# The east end of the data row has few registers, so its macros' buffers
+# hang 70 um or more from the driver of their feed, a net of leaf buffers.
+# Extracted, such a net gave 206 to 220 ps of slew at three of them, against
+# 83 to 97 ps on the global route, and put them 63 to 69 ps after the
+# registers' mean (run route_13). So the macro buffers over 50 um from their
+# feed's driver are fed from a copy of that driver beside it, on the same
+# input net, and the long wire carries only their pins.
+set repeater_reach [expr { 50 * [$block getDbUnitsPerMicron] }]
+set far_feeds [dict create]
+for { set index 0 } { $index < $macro_leaves } { incr index } {
+  set buffer [$block findInst clkbuf_macro_${index}_clk]
+  set feed [[$buffer findITerm A] getNet]
+  lassign [$buffer getLocation] x y
+  lassign [[clock_driver $feed] getLocation] driver_x driver_y
+  if { abs($x - $driver_x) + abs($y - $driver_y) > $repeater_reach } {
+    dict lappend far_feeds $feed $buffer
+  }
+}
+set repeaters {}
+dict for {feed buffers} $far_feeds {
+  set driver [clock_driver $feed]
+  set name clkbuf_macro_feed_[llength $repeaters]_clk
+  set repeater [odb::dbInst_create $block [$driver getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$repeater findITerm A] connect [[$driver findITerm A] getNet]
+  [$repeater findITerm Y] connect $net
+  foreach buffer $buffers {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+  }
+  lassign [$driver getLocation] x y
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  lappend repeaters "$name ([llength $buffers] beside [$driver getName])"
+}
+utl::info FLW 96 "[llength $repeaters] macro feed repeaters: [join $repeaters {, }]"
+if { $repeaters != {} } {
+  detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 }
