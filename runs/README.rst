@@ -651,6 +651,16 @@ did not reach.
      - 2
      - 7,336
      - 49,065
+   * - :doc:`route_15`
+     - sign-off (full run at f9fe34d): notch obstructions one pitch
+       further; routing, LVS and slack pass, one net over the slew limit
+     - +0.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 7,318
+     - 48,766
 
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_9's base: legalized and checked, repair stopped), :doc:`notch_2`
