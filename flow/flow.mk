@@ -42,7 +42,8 @@ PLACE_HOOKS := flow/place_density.tcl flow/global_place_post.tcl flow/scan_stitc
 	flow/check_timing_setup.tcl flow/check_supply.tcl
 CTS_HOOKS := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tcl flow/scan_enable.sdc \
 	flow/scan_restitch.tcl flow/scan_common.tcl
-ROUTE_HOOKS := flow/global_route.tcl flow/notch_blockage.tcl flow/scan_repair.tcl flow/hold_mend.tcl
+ROUTE_HOOKS := flow/global_route.tcl flow/notch_blockage.tcl flow/scan_repair.tcl flow/hold_mend.tcl \
+	flow/scan_enable.sdc
 ECO_HOOKS := flow/eco_route.tcl flow/eco_common.tcl flow/eco_corner.tcl
 FINAL_HOOKS := flow/final_report_pre.tcl flow/final_report_post.tcl
 
@@ -60,7 +61,7 @@ STAGE_INPUTS_synth = $(RTL_FILES) $(FLOW_SDC) flow/synth_keep.tcl PLACE_CORES=$(
 STAGE_INPUTS_floorplan = $(FLOORPLAN_HOOKS) PLACE_CORES=$(PLACE_CORES)
 STAGE_INPUTS_place = $(PLACE_HOOKS) PLACE_CORES=$(PLACE_CORES)
 STAGE_INPUTS_cts = $(CTS_HOOKS) $(FLOW_SDC) CTS_CORES=$(CTS_CORES)
-STAGE_INPUTS_grt = $(ROUTE_HOOKS) GRT_CORES=$(GRT_CORES) GRT_ITERATIONS=$(GRT_ITERATIONS)
+STAGE_INPUTS_grt = $(ROUTE_HOOKS) $(FLOW_SDC) GRT_CORES=$(GRT_CORES) GRT_ITERATIONS=$(GRT_ITERATIONS)
 STAGE_INPUTS_route = ROUTE_CORES=$(ROUTE_CORES)
 STAGE_INPUTS_eco = $(ECO_HOOKS) ROUTE_CORES=$(ROUTE_CORES)
 STAGE_INPUTS_final = $(FINAL_HOOKS) FINAL_CORES=$(FINAL_CORES)
@@ -115,6 +116,7 @@ grt: cts
 		mkdir -p $(FLOW_LOGS) $(FLOW_WORK)/reports/asap7/emmet_fcc/$(REVISION) && \
 		RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_WORK)/reports/asap7/emmet_fcc/$(REVISION) \
 		THREADS=$(GRT_CORES) ITERATIONS=$(GRT_ITERATIONS) DONT_USE="$(FLOW_DONT_USE)" \
+		FLOW_SDC_PATH=$(CURDIR)/$(FLOW_SDC) SCAN_ENABLE_FREE=$(call config_value,SCAN_ENABLE_FREE) \
 		$(foreach name,$(GRT_SETTINGS),$(name)="$(call config_value,$(name))") \
 		openroad -exit -no_init flow/global_route.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1 || \
 		{ tail -20 $(FLOW_LOGS)/5_1_grt.log; exit 1; }; \

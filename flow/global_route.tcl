@@ -91,6 +91,17 @@ proc grt_incremental { } {
 }
 set_placement_padding -global -left 0 -right 0
 estimate_parasitics -global_routing
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the tree stage chose on placement wires. On the global route's wires
+# that register came 18 ps after the mean (run clock_5), and in run
+# route_16 the input ports' hold paths that this repair left +14.8 ps failed
+# by up to 1.9 ps on the extracted wires. So the constraints are read again
+# here, as sign-off reads them on its own wires.
+unset_input_delay [all_inputs]
+unset_output_delay [all_outputs]
+source $::env(FLOW_SDC_PATH)
+source $flow/scan_enable.sdc
 utl::info FLW 111 "global route before repair: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 if { $::env(GRT_REPAIR) } {
   # Slew is repaired with a margin for the extraction (GRT_SLEW_MARGIN, in
