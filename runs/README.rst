@@ -661,6 +661,16 @@ did not reach.
      - 0
      - 7,318
      - 48,766
+   * - :doc:`route_16`
+     - sign-off (run at c051f58 from route_15's placement): SLVT tree,
+       fanout limit; port skew and clock slew pass, hold misses at inputs
+     - +2.5
+     - 0
+     - -1.9
+     - 0
+     - 0
+     - 7,211
+     - 46,925
 
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_9's base: legalized and checked, repair stopped), :doc:`notch_2`
