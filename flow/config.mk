@@ -80,6 +80,9 @@ export PLACE_DENSITY = 0.78
 # buffers, and the detailed router's markers gathered there (run west_1).
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_density.tcl
 export WEST_PART_DENSITY = 80
+# The notch strip's share for global placement, in percent (0 for none,
+# flow/place_density.tcl, run strip_3).
+export NOTCH_STRIP_DENSITY ?= 0
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_supply.tcl

@@ -1,6 +1,8 @@
-# the west part's density limit holds for global placement only
-if { [info exists ::west_part_blockage] } {
-  odb::dbBlockage_destroy $::west_part_blockage
+# the density limits hold for global placement only
+foreach blockage {west_part_blockage notch_strip_blockage} {
+  if { [info exists ::$blockage] } {
+    odb::dbBlockage_destroy [set ::$blockage]
+  }
 }
 
 source [file dirname [info script]]/scan_stitch.tcl

@@ -34,3 +34,30 @@ set ::west_part_blockage [create_blockage -region [list $x0 $y0 $x1 $y1] \
   -max_density $::env(WEST_PART_DENSITY)]
 utl::info FLW 151 [format "west part: %.2f %.2f %.2f %.2f um at most %s%% full for global placement" \
   $x0 $y0 $x1 $y1 $::env(WEST_PART_DENSITY)]
+
+# notch strip
+# The notch revision moves its edge west over the strip, and every cell
+# that global placement leaves there has to move into a free gap of the
+# base (runs notch_4, strip_3). A partial blockage of NOTCH_STRIP_DENSITY
+# percent over the strip, with a tap and one site west of it for the
+# revision's end caps, keeps them few. Unset or 0 leaves the strip free to
+# the placer.
+set strip_density [expr { [info exists ::env(NOTCH_STRIP_DENSITY)] && $::env(NOTCH_STRIP_DENSITY) != "" ? $::env(NOTCH_STRIP_DENSITY) : 0 }]
+if { $strip_density > 0 } {
+  lassign [outline_core] core_xmin core_ymin core_xmax core_ymax corner_x corner_y
+  set site [outline_site_width]
+  set tap_width 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if { [$master getType] == "CORE_WELLTAP" } {
+        set tap_width [expr { max($tap_width, [outline_microns [$master getWidth]]) }]
+      }
+    }
+  }
+  set strip_x [expr { $corner_x - $::env(NOTCH_STRIP) - $tap_width - $site }]
+  set strip_x [expr { $core_xmin + floor(($strip_x - $core_xmin) / $site + 1e-6) * $site }]
+  set ::notch_strip_blockage [create_blockage -region [list $strip_x $corner_y $corner_x $core_ymax] \
+    -max_density $strip_density]
+  utl::info FLW 153 [format "notch strip: %.3f %.3f %.3f %.3f um at most %s%% full for global placement" \
+    $strip_x $corner_y $corner_x $core_ymax $strip_density]
+}
