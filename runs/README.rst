@@ -669,3 +669,9 @@ The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 and :doc:`notch_4` (route_13's base: the strip's cells alone left 15,490
 gcells over capacity, placed again with their neighbours 513 but 85.4% of
 the instances moved; stopped in its global route).
+
+:doc:`strip_3` held the notch strip to 30% and 45% of its sites in global
+placement: the base's global route kept 677 gcells over capacity after 20
+extra iterations at 30% and 40 of overflow after 50 at 45%, and the
+revision on the 45% base moved 7.4% of the instances but left 11,299
+gcells over capacity after 5 extra iterations, so the setting stays off.
