@@ -671,6 +671,16 @@ did not reach.
      - 0
      - 7,211
      - 46,925
+   * - :doc:`route_17`
+     - sign-off (run at 5aa9413 from route_16's tree stage): port
+       budgets read again at the global route; slack passes
+     - +5.4
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 7,245
+     - 47,391
 
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_9's base: legalized and checked, repair stopped), :doc:`notch_2`
