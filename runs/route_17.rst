@@ -73,8 +73,11 @@ Slack, routing, LVS, DRC and IR drop passed. Three items stay open:
 
 * One clock pin, ``table_entries.entry_open[29]/CLK``, reached 101.2 ps at
   TT; in route_16 every clock pin was under 58.2 ps. That register sits in
-  the west part, on the leaf net whose buffer drove seven registers over
-  54 x 76 um in route_14. Its route in this run was not read.
+  the west part, on the leaf net ``clknet_6_1__leaf_clk_regs``, whose
+  BUFx24 stands at (53.0, 68.3) um, as in route_14, and drives seven
+  registers over x 1.9 to 56.3 um and y 4.1 to 79.9 um; the tree stage's
+  leaf move (more than 30 um from the registers' centre) left it there.
+  Its route in this run was not read.
 * Ten scan enable pins are over the slew limit at the fast corner only, the
   worst ``lookup.stage2_valid/SE`` at 326.9 ps against 320 ps. They hang on
   ``net11345``, a BUFx10 of the fastest flavour with 54 loads up to
