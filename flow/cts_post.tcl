@@ -78,7 +78,61 @@ foreach inst [clock_tree_cells [[$block findBTerm clk] getNet]] {
   }
 }
 utl::info FLW 98 "$centred leaf buffers of clk moved to the centre of their flops"
-if { $centred > 0 } {
+
+# The builder hangs a few registers straight on trunk nets that feed leaf
+# buffers. table_entries.entry_open[29] sat 59 um from the BUFx24 of
+# clknet_6_1__leaf_clk_regs and reached 101.2 ps of slew at TT (run
+# route_17). A register over 15 um from such a trunk's driver gets a leaf
+# buffer of its own beside it, which also puts it one buffer down like its
+# neighbours.
+set sink_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set sink_reach [expr { 15 * [$block getDbUnitsPerMicron] }]
+set sink_buffers 0
+foreach inst [clock_tree_cells [[$block findBTerm clk] getNet]] {
+  if { ![string match BUF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if { $output == "NULL" } {
+    continue
+  }
+  set branches 0
+  set far {}
+  lassign [$inst getLocation] inst_x inst_y
+  foreach iterm [$output getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set name [[[$iterm getInst] getMaster] getName]
+    if { [regexp {^(BUF|ICG)} $name] } {
+      incr branches
+    } elseif { ![regexp {^(INV|HB)} $name] } {
+      lassign [$iterm getAvgXY] found x y
+      if { abs($x - $inst_x) + abs($y - $inst_y) > $sink_reach } {
+        lappend far [list $iterm $x $y]
+      }
+    }
+  }
+  if { $branches == 0 } {
+    continue
+  }
+  foreach sink $far {
+    lassign $sink iterm x y
+    set name clkbuf_leaf_sink_${sink_buffers}_clk
+    set buffer [odb::dbInst_create $block $sink_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+    $buffer setPlacementStatus PLACED
+    incr sink_buffers
+  }
+}
+utl::info FLW 99 "$sink_buffers registers on trunk nets of clk given a leaf buffer of their own"
+if { $centred > 0 || $sink_buffers > 0 } {
   detailed_placement
 }
 
