@@ -176,6 +176,8 @@ export GRT_HOLD_MARGIN = 15
 export GRT_SLEW_MARGIN = 25
 # fanout limit of the global route's repair (flow/global_route.tcl)
 export GRT_MAX_FANOUT = 64
+# fanout limit of the scan enable tree (flow/scan_repair.tcl)
+export SCAN_ENABLE_FANOUT = 24
 export GRT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # ECO stage
 # the ECO stage on the routed database (flow/eco_route.tcl), before the fill
