@@ -627,7 +627,10 @@ eight flops, and the free tree's leaves are BUFx12f clusters within 20 um,
 so that each leaf stays within its region or channel and the clock pin slew
 stays under the 60 ps limit at TT. A leaf buffer more than 30 um from the
 centre of its flops, as the builder leaves some in the gated branches, is
-moved to that centre.
+moved to that centre. A register that the builder hangs on a net feeding
+leaf buffers, more than 15 um from that net's driver, gets a BUFx4f of its
+own beside it, so that it sits one buffer down like its neighbours and its
+pin does not end a trunk's long wire.
 
 Every clock gate is an ICGx5, since each gate drives the root of its
 own branch, up to 120 um long (the record register's gate serves both
