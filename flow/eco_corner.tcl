@@ -43,11 +43,14 @@ proc eco_figures { } {
 # asked for: a new query of slacks leaves the paths' points dangling.
 proc eco_path_cells { min_max count } {
   set iterms {}
-  foreach end [find_timing_paths -path_delay $min_max -group_path_count $count \
-                 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+  set ends [find_timing_paths -path_delay $min_max -group_path_count $count \
+              -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+  set captures {}
+  foreach end $ends {
     foreach point [get_property $end points] {
       lappend iterms [sta::sta_to_db_pin [get_property $point pin]]
     }
+    lappend captures [lindex $iterms end]
   }
   set cells {}
   foreach iterm $iterms {
@@ -55,16 +58,33 @@ proc eco_path_cells { min_max count } {
       dict set cells [[$iterm getInst] getName] 1
     }
   }
+  # A capturing register's flavour sets its setup time (SDFHx1 at SS:
+  # 25.8 ps in LVT, 21.4 ps in SLVT), so the register at the end of a
+  # failing setup path is a candidate as well.
+  if { $min_max == "max" } {
+    foreach iterm $captures {
+      if { $iterm == "NULL" } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if { [$master isSequential] && ![string match ICG* [$master getName]] } {
+        dict set cells [[$iterm getInst] getName] 1
+      }
+    }
+  }
   return [dict keys $cells]
 }
 
-# worst slack (ps) at the outputs of each instance, as name -> slack
+# worst slack (ps) at the outputs of each instance, and at the data inputs
+# of a register, whose own checks follow its flavour, as name -> slack
 proc eco_output_slack { min_max names } {
   set slacks {}
   foreach name $names {
     set worst 1e9
-    foreach iterm [[$::block findInst $name] getITerms] {
-      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+    set inst [$::block findInst $name]
+    set register [[$inst getMaster] isSequential]
+    foreach iterm [$inst getITerms] {
+      if { ([$iterm isOutputSignal] || ($register && [$iterm isInputSignal])) && [$iterm getNet] != "NULL" } {
         set pin [sta::find_pin $name/[[$iterm getMTerm] getName]]
         set slack [get_property $pin slack_$min_max]
         if { [string is double -strict $slack] } {
