@@ -174,6 +174,11 @@ export GRT_SETUP_MARGIN = 50
 export GRT_HOLD_MARGIN = 15
 # slew repair margin in percent (flow/global_route.tcl)
 export GRT_SLEW_MARGIN = 25
+# The slew repair times the wires with the platform's layer values scaled
+# by these ratios of extracted to estimated resistance and capacitance
+# (layer, resistance, capacitance), the medians over run route_18's routed
+# nets of 30 um and more (scripts/analysis/layer_rc_ratio.py).
+export GRT_SLEW_RC_RATIOS = M2 0.98 1.05 M3 1.72 1.19 M4 1.64 1.17 M5 1.30 1.22 M6 1.27 1.11 M7 1.31 1.32
 # fanout limit of the global route's repair (flow/global_route.tcl)
 export GRT_MAX_FANOUT = 64
 # fanout limit of the scan enable tree (flow/scan_repair.tcl)

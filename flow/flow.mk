@@ -106,7 +106,7 @@ GRT_ITERATIONS ?= 50
 # A setting of flow/config.mk, for the project's own steps that the flow's
 # makefile does not run: the value given to make if any, else the file's.
 config_value = $(or $($(1)),$(shell sed -n 's/^export $(1) *[?:]\{0,1\}= *//p' flow/config.mk))
-GRT_SETTINGS := GRT_REPAIR GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN GRT_MAX_FANOUT SCAN_ENABLE_FANOUT GRT_HOLD_BUFFER TNS_END_PERCENT \
+GRT_SETTINGS := GRT_REPAIR GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN GRT_SLEW_RC_RATIOS GRT_MAX_FANOUT SCAN_ENABLE_FANOUT GRT_HOLD_BUFFER TNS_END_PERCENT \
 	SETUP_REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS
 
 # the global route alone, where a pass is judged before detailed routing

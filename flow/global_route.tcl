@@ -132,7 +132,35 @@ if { $::env(GRT_REPAIR) } {
       }
     }
   }
+  # Wire-dominated slews come out about twice the estimate once extracted:
+  # in run route_18 a BUFx10 with 49 loads on 155 um of M2 to M4 wire read
+  # 178 ps at its far pins on the global route and 332 ps extracted, and a
+  # BUFx3 with 220 um to its two loads 244 and 338 ps. The routed M3 and M4
+  # wires have 1.7 and 1.6 times the platform's resistance, so the slew
+  # repair times the wires with the platform's values scaled by the ratios
+  # of GRT_SLEW_RC_RATIOS, and the platform's values come back after it.
+  set platform_rc $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set layer_values {}
+  set rc_file [open $platform_rc]
+  foreach line [split [read $rc_file] \n] {
+    if { [regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line \
+            -> layer resistance capacitance] } {
+      dict set layer_values $layer [list $resistance $capacitance]
+    }
+  }
+  close $rc_file
+  foreach {layer resistance_ratio capacitance_ratio} $::env(GRT_SLEW_RC_RATIOS) {
+    if { ![dict exists $layer_values $layer] } {
+      utl::error FLW 155 "no set_layer_rc for $layer in $platform_rc"
+    }
+    lassign [dict get $layer_values $layer] resistance capacitance
+    set_layer_rc -layer $layer -resistance [expr { $resistance * $resistance_ratio }] \
+      -capacitance [expr { $capacitance * $capacitance_ratio }]
+  }
+  estimate_parasitics -global_routing
+  utl::info FLW 156 "slew repair on scaled wires: [sta::max_slew_violation_count] pins over the limit before"
   repair_design -verbose -slew_margin $::env(GRT_SLEW_MARGIN)
+  source $platform_rc
   grt_incremental
   repair_timing -setup -verbose -setup_margin $::env(GRT_SETUP_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -skip_last_gasp
