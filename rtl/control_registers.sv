@@ -108,13 +108,21 @@ module control_registers (
         );
 
         logic [31:0] count;
+        logic        low_full;
 
+        // The upper half steps on a registered all-ones flag of the lower
+        // half: a 32-bit carry chain came within a few ps of the period
+        // at the slow corner. low_full equals (count[15:0] == 16'hffff)
+        // after every edge, since both halves step on the same gated edge.
         always_ff @(posedge counter_clock[i]) begin
             if (!reset_n) begin
                 count <= '0;
+                low_full <= 1'b0;
             end
             else begin
-                count <= count + 32'd1;
+                count[15:0] <= count[15:0] + 16'd1;
+                count[31:16] <= count[31:16] + {15'd0, low_full};
+                low_full <= count[15:0] == 16'hfffe;
             end
         end
 
