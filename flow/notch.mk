@@ -34,7 +34,7 @@ NOTCH_GRT_ITERATIONS ?= $(GRT_ITERATIONS)
 # (flow/global_route.tcl) unless set.
 NOTCH_GRT_ADJUSTMENTS ?= M2-M4 0.25 M5-M7 0.10
 # the base's repair settings for the revision's global route (flow/notch.tcl)
-NOTCH_GRT_SETTINGS = $(foreach name,$(GRT_SETTINGS),$(name)=$(call config_value,$(name)))
+NOTCH_GRT_SETTINGS = $(foreach name,$(GRT_SETTINGS),$(name)="$(call config_value,$(name))")
 
 # the flow's command for the revision's own variant, each count fixed
 NOTCH_ORFS = $(ORFS) FLOW_VARIANT=notch NUM_CORES=$(NOTCH_CORES)
