@@ -681,6 +681,28 @@ did not reach.
      - 0
      - 7,245
      - 47,391
+   * - :doc:`route_18`
+     - sign-off (full run at fcad6a7): leaf buffers for registers on
+       trunk nets, scan enable split; clock pins and port skew pass,
+       setup and slew miss
+     - -4.1
+     - -0.004
+     - +1.3
+     - 0
+     - 0
+     - 7,247
+     - 47,378
+   * - :doc:`route_19`
+     - sign-off (full run at 212438f): counter carry split, slew repair on
+       scaled wires, capture registers in the ECO; slack and slew pass,
+       port skew and clock slew miss
+     - +1.8
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 7,321
+     - 47,756
 
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_9's base: legalized and checked, repair stopped), :doc:`notch_2`
