@@ -12,8 +12,8 @@ over the whole block. The block comes in two revisions, ``base`` and
 ``notch``, with the same ports, function and limits.
 
 Every figure below names the run that made it: the timing, clock and supply
-figures come from run ``route_17`` of ``base``, and the outline and pin
-figures from run ``route_9``, whose outline and pins route_17 keeps (the
+figures come from run ``route_19`` of ``base``, and the outline and pin
+figures from run ``route_9``, whose outline and pins route_19 keeps (the
 same die and ``flow/pin_order.txt``; its macros stand up to 0.1 um lower,
 on the M4 pin tracks), on the outline of 198.72 x 198.72 um (39,490 um2 of
 bounding box) given in :doc:`floorplan`. ``make views`` reports the
@@ -131,7 +131,7 @@ registers. The sign-off figures are timed with the SDC's ``BUFx4`` driver on
 the clock pins, and the view figures with an ideal edge at the pin, as the
 Liberty models hold them.
 
-.. list-table:: Insertion delay (run ``route_17``, ps)
+.. list-table:: Insertion delay (run ``route_19``, ps)
    :header-rows: 1
 
    * - corner
@@ -139,30 +139,34 @@ Liberty models hold them.
      - ``clk``, views
      - ``reg_clk``, views
    * - SS
-     - 308.8
-     - 272.8
-     - 179.2
+     - 305.2
+     - 267.2
+     - 184.7
    * - TT
-     - 246.1
-     - 226.3
-     - 143.4
+     - 241.2
+     - 220.2
+     - 148.3
    * - FF
-     - 215.5
-     - 203.0
-     - 122.6
+     - 209.7
+     - 196.5
+     - 126.8
 
-In run ``route_17`` the sign-off found every port register within the
-specification's 5% of the period (45.5 ps) of the mean arrival at every
-corner, the largest 39.7 ps at SS (``fetch.select_flow_id[31]``).
+In run ``route_19`` the sign-off found 59 of the 804 port registers more
+than the specification's 5% of the period (45.5 ps) from the mean arrival
+at SS, the largest 53.4 ps (``fill.fill_record[243]``, on a branch of the
+fill register's gated tree), and 41 and 47 at TT and FF
+(``signoff/pending``). In run ``route_18``, on another placement, every
+port register was within 29.6 ps at SS. The chip's budgets at these ports
+must allow for the larger figure until the block is signed off.
 
 The clock check (``scripts/check_clock.tcl``, with the SDC's driver) takes
 the latest rising arrival at each clock pin of ``clk``. On run
-``route_17``'s final database at SS it found the 7,853 registers between
-284.6 and 388.6 ps, with a mean of 330.7 ps, and the 16 macros between
-322.6 and 361.3 ps. This meets the specification's insertion target at SS
+``route_19``'s final database at SS it found the 7,861 registers between
+283.6 and 384.8 ps, with a mean of 326.7 ps, and the 16 macros between
+328.0 and 353.4 ps. This meets the specification's insertion target at SS
 (400 ps) and its macro offset target (45 ps) at every corner, and misses
-the register skew target of 91 ps by 12.9 ps at SS, as well as the
-insertion and register skew at TT and FF (``signoff/pending``,
+the register skew target of 91 ps by 10.2 ps at SS, as well as the
+insertion at TT and FF and the register skew there (``signoff/pending``,
 ``clock_targets``). The SDCs' ``at_mean_arrival``
 takes the sign-off's mean, not this one.
 
@@ -260,7 +264,7 @@ SDCs drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output
 with 10 fF. The Liberty models carry no input driver, so the chip's own
 drivers and loads apply.
 
-.. list-table:: Worst port slack in the view sessions (run ``route_17``, ps)
+.. list-table:: Worst port slack in the view sessions (run ``route_19``, ps)
    :header-rows: 1
 
    * - interface
@@ -269,35 +273,35 @@ drivers and loads apply.
      - outputs, setup at SS
      - outputs, hold at FF
    * - lookup
-     - 73.5
-     - 9.1
-     - 179.7
-     - 111.4
+     - 132.3
+     - 14.5
+     - 181.5
+     - 83.3
    * - result
-     - 69.3
-     - 14.0
-     - 111.8
-     - 55.2
+     - 45.1
+     - 16.4
+     - 99.1
+     - 44.4
    * - AXI4
-     - 42.6
-     - 6.3
-     - 115.6
-     - 33.4
+     - 38.6
+     - 14.2
+     - 82.7
+     - 57.7
    * - invalidate
-     - 67.1
-     - 18.7
-     - 166.4
-     - 123.9
+     - 189.2
+     - 14.2
+     - 221.8
+     - 93.5
    * - register port
-     - 706.0
-     - 11.2
-     - 4,691.2
-     - 59.2
+     - 651.0
+     - 11.9
+     - 4,595.3
+     - 53.1
    * - scan
-     - 169.6
-     - 12.4
-     - 268.2
-     - 30.2
+     - 178.6
+     - 13.7
+     - 225.4
+     - 31.9
 
 The register port's inputs include ``reg_rst_n``, whose bound is 909 ps.
 These slacks are timed with an ideal edge at the clock pins and without
@@ -319,9 +323,9 @@ The straps of the south leg east of the notch edge run from y 1.071 to
 The limit on static IR drop is 2% of the supply on each rail. Drops of the
 levels add, so the block's own drop, measured from ideal supplies on its M7
 pins, takes its share of that limit, and the chip's grid down to those pins
-must stay within the rest. In run ``route_17`` the block dropped 1.31%
-(9.19 mV) on ``VDD`` and 0.76% (5.34 mV) on ``VSS`` at TT on the bench's
-workload (119.5 mW), so the chip's grid may take up to 0.69% on ``VDD``.
+must stay within the rest. In run ``route_19`` the block dropped 1.32%
+(9.24 mV) on ``VDD`` and 1.28% (8.94 mV) on ``VSS`` at TT on the bench's
+workload (119.2 mW), so the chip's grid may take up to 0.68% on ``VDD``.
 These are estimates, since the SRAM macros' power is only what their views
 and the specification's per-macro figures state. Run ``route_10``, whose
 grid kept a 1.08 um halo in y over the macros, dropped 4.58% on ``VDD`` on
@@ -452,8 +456,8 @@ Estimates
 The three macro views are typical-only (TT, 0.7 V, 25 C), and carry a 10%
 derate at every corner. Every figure through a macro is therefore an
 estimate at SS and FF. These are the block's timing figures, which include
-the paths through the macros (run ``route_17``, +5.4 ps setup at SS and
-+3.5 ps hold at FF), the clock arrival at the macros' clock pins and on the
+the paths through the macros (run ``route_19``, +1.8 ps setup at SS and
++2.3 ps hold at FF), the clock arrival at the macros' clock pins and on the
 tree branches that they load, and the power and IR drop figures, whose macro power comes from the specification's
 4, 2.5 and 1.5 mW per 256x128, 256x64 and 256x32 macro. The Liberty models'
 port arcs start or end at registers, as the timing budgets of
