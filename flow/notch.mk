@@ -9,6 +9,17 @@ NOTCH_CHECK_BASE = --base $(NOTCH_BASE)/6_final.odb --floorplan $(NOTCH_BASE)/2_
 NOTCH_OUTLINE_SCRIPTS := flow/notch_outline.tcl flow/notch_blockage.tcl flow/outline.tcl \
 	flow/eco_common.tcl flow/pin_order.txt
 
+# The strip's cells go to the free gaps of the base's rows with every other
+# cell held (gaps), or are placed again by incremental global placement with
+# their neighbours at NOTCH_PLACE_DENSITY (global, flow/notch_place.tcl).
+# On route_13's base the gaps moved 11.8% of the instances but left 15,490
+# gcells over capacity after 20 extra iterations of the global route, and
+# global placement came to 513 with 85.4% of the instances moved (run
+# notch_4).
+NOTCH_PLACEMENT ?= gaps
+NOTCH_PLACE_DENSITY ?= $(call config_value,PLACE_DENSITY)
+
+# gaps
 # The strip's cells may travel this far (um) in legalization with the other
 # cells locked. After a failure they are legalized again with the placed
 # cells within each of these windows (um) around them free too, until one
@@ -56,7 +67,8 @@ $(NOTCH_RESULTS)/outline.inputs: notch-force
 $(NOTCH_RESULTS)/place.inputs: notch-force
 	@$(NOTCH_STAMP) flow/notch_place.tcl flow/notch_common.tcl flow/eco_common.tcl \
 		NOTCH_MAX_DISPLACEMENT=$(NOTCH_MAX_DISPLACEMENT) NOTCH_LEGALIZE_WINDOWS="$(NOTCH_LEGALIZE_WINDOWS)" \
-		NOTCH_SPREAD_PASSES=$(NOTCH_SPREAD_PASSES)
+		NOTCH_SPREAD_PASSES=$(NOTCH_SPREAD_PASSES) NOTCH_PLACEMENT=$(NOTCH_PLACEMENT) \
+		NOTCH_PLACE_DENSITY=$(NOTCH_PLACE_DENSITY)
 $(NOTCH_RESULTS)/repair.inputs: notch-force
 	@$(NOTCH_STAMP) flow/notch.tcl flow/notch_common.tcl flow/eco_common.tcl flow/hold_mend.tcl \
 		NOTCH_GRT_ITERATIONS=$(NOTCH_GRT_ITERATIONS) NOTCH_GRT_ADJUSTMENTS="$(NOTCH_GRT_ADJUSTMENTS)" $(NOTCH_GRT_SETTINGS)
@@ -75,8 +87,9 @@ $(NOTCH_RESULTS)/notch_outline.odb: $(NOTCH_RESULTS)/outline.inputs | $(NOTCH_BA
 $(NOTCH_RESULTS)/notch_place.odb: $(NOTCH_RESULTS)/notch_outline.odb $(NOTCH_RESULTS)/place.inputs
 	$(NOTCH_ORFS) RUN_SCRIPT=$(CURDIR)/flow/notch_place.tcl RUN_LOG_NAME_STEM=6_0_notch_place \
 		NOTCH_MAX_DISPLACEMENT=$(NOTCH_MAX_DISPLACEMENT) NOTCH_LEGALIZE_WINDOWS="$(NOTCH_LEGALIZE_WINDOWS)" \
-		NOTCH_SPREAD_PASSES=$(NOTCH_SPREAD_PASSES) run
-	@test -s $@ || { echo "the revision's legalization step wrote no $@"; exit 1; }
+		NOTCH_SPREAD_PASSES=$(NOTCH_SPREAD_PASSES) NOTCH_PLACEMENT=$(NOTCH_PLACEMENT) \
+		NOTCH_PLACE_DENSITY=$(NOTCH_PLACE_DENSITY) run
+	@test -s $@ || { echo "the revision's placement step wrote no $@"; exit 1; }
 
 $(NOTCH_RESULTS)/notch_repaired.odb: $(NOTCH_RESULTS)/notch_place.odb $(NOTCH_RESULTS)/repair.inputs
 	$(NOTCH_ORFS) RUN_SCRIPT=$(CURDIR)/flow/notch.tcl RUN_LOG_NAME_STEM=6_0_notch_repair \
