@@ -41,9 +41,16 @@ NOTCH_ROUTE_END_ITERATION ?= $(call config_value,DETAILED_ROUTE_END_ITERATION)
 NOTCH_ROUTE_ATTEMPTS ?= 4
 # the global route's extra iterations, as the base's
 NOTCH_GRT_ITERATIONS ?= $(GRT_ITERATIONS)
-# Capacity held back from the global router, as the base's
-# (flow/global_route.tcl) unless set.
-NOTCH_GRT_ADJUSTMENTS ?= M2-M4 0.25 M5-M7 0.10
+# Capacity held back from the global router: M2 to M4 as the base's
+# (flow/global_route.tcl), none on M5 to M7. The revision's inner corner
+# stands over data channel 2, and every east-west wire from the channels
+# east of it crosses the data row on M6 and turns north over the macros on
+# M5 and M7, where there is no pin to reach. On the placement of a copy of
+# run r18's tree-stage database, with the trunk's rule off, the global
+# route held 1,244 gcells over capacity after 5 extra iterations with the
+# base's 0.10 on M5 to M7, 516 with none on M6 alone and 256 with none on
+# M5 to M7; 0.20 on M2 to M4 gained little more (251).
+NOTCH_GRT_ADJUSTMENTS ?= M2-M4 0.25 M5-M7 0
 # the base's repair settings for the revision's global route (flow/notch.tcl)
 NOTCH_GRT_SETTINGS = $(foreach name,$(GRT_SETTINGS),$(name)=$(call config_value,$(name)))
 
