@@ -1,6 +1,7 @@
 # The notch revision, third step on the legalized database
-# (flow/notch_place.tcl): every signal net loses its wires and the whole
-# design is routed globally and repaired as the base's global route step
+# (flow/notch_place.tcl): every signal net but the kept clock trunk loses
+# its wires and the whole design is routed globally and repaired as the
+# base's global route step
 # does (flow/global_route.tcl), for a full detailed route in
 # flow/notch_route.tcl.
 #
@@ -32,10 +33,70 @@ set before [eco_snapshot]
 estimate_parasitics -placement
 utl::info FLW 113 "after legalization, placement parasitics: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, [sta::max_slew_violation_count] slew violations"
 
-# every signal wire goes
+# The trunk of clk (rule clock_trunk, flow/cts_post.tcl) keeps the base's
+# wires wherever none of its cells moved and none of its wires reach the
+# strip, and its cells are held through the repair. Its root buffer stands
+# at the inner corner and the trunk runs along the band over the data row,
+# where the revision's overflow lies. Routed again, it made the global
+# router start its iterations over each time it took the rule off one
+# trunk net there (GRT-0273 on clknet_0_clk, run notch_5). The global
+# router routes no net that has wires.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set strip_cells {}
+foreach name [notch_read_names $results/notch_strip_cells.txt] {
+  dict set strip_cells $name 1
+}
+set strip_nets {}
+foreach name [notch_read_names $results/notch_nets.txt] {
+  dict set strip_nets $name 1
+}
+set trunk {}
+foreach net [$block getNets] {
+  if { $trunk_rule == "NULL" || [$net getNonDefaultRule] != $trunk_rule || [$net getWire] == "NULL" \
+         || [dict exists $strip_nets [$net getName]] } {
+    continue
+  }
+  set moved 0
+  foreach iterm [$net getITerms] {
+    if { [dict exists $strip_cells [[$iterm getInst] getName]] } {
+      set moved 1
+    }
+  }
+  if { !$moved } {
+    lappend trunk $net
+  }
+}
+
+# The trunk nets whose buffers stood in the strip are placed anew, and most
+# cross the inner corner, where their rule takes double the tracks. With it
+# the router started over after its 50 iterations on clknet_2_1_0_clk_regs
+# (run notch_5), so they are routed without it.
+set relaxed {}
+foreach net [$block getNets] {
+  if { $trunk_rule != "NULL" && [$net getNonDefaultRule] == $trunk_rule && $net ni $trunk } {
+    $net setNonDefaultRule NULL
+    lappend relaxed [$net getName]
+  }
+}
+utl::info FLW 129 "[llength $relaxed] trunk nets routed again without their rule: $relaxed"
+set trunk_cells {}
+foreach net $trunk {
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      $inst setDoNotTouch 1
+      lappend trunk_cells $inst
+    }
+  }
+}
+utl::info FLW 128 "[llength $trunk] trunk nets keep their wires, [llength $trunk_cells] of their cells held: [lmap net $trunk { $net getName }]"
+
+# every other signal wire goes
 set destroyed 0
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" && $net ni $trunk } {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
@@ -78,6 +139,13 @@ for { set round 1 } { $round <= 12 } { incr round } {
   }
 }
 check_placement
+foreach net $trunk {
+  $net setDoNotTouch 0
+}
+foreach inst $trunk_cells {
+  $inst setDoNotTouch 0
+}
+notch_unlock $trunk_cells
 utl::info FLW 112 "global route after repair: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
 # what the repair changed, against the 20% of moved instances
