@@ -18,6 +18,12 @@ NOTCH_OUTLINE_SCRIPTS := flow/notch_outline.tcl flow/notch_blockage.tcl flow/out
 # notch_4).
 NOTCH_PLACEMENT ?= gaps
 NOTCH_PLACE_DENSITY ?= $(call config_value,PLACE_DENSITY)
+# With global placement the rows of the data channel under the new inner
+# corner are held to this share (percent) over this depth (um) below it
+# (flow/notch_place.tcl). Of the 48 um2 of cells there on run r18's base,
+# 35 um2 belong to the line state, which needs no place in the channel.
+NOTCH_OVERHANG_DENSITY ?= 20
+NOTCH_OVERHANG_DEPTH ?= 28.56
 
 # gaps
 # The strip's cells may travel this far (um) in legalization with the other
@@ -50,7 +56,7 @@ NOTCH_GRT_ITERATIONS ?= $(GRT_ITERATIONS)
 # route held 1,244 gcells over capacity after 5 extra iterations with the
 # base's 0.10 on M5 to M7, 516 with none on M6 alone and 256 with none on
 # M5 to M7; 0.20 on M2 to M4 gained little more (251).
-NOTCH_GRT_ADJUSTMENTS ?= M2-M4 0.25 M5-M7 0
+NOTCH_GRT_ADJUSTMENTS ?= M2-M4 0.20 M5-M7 0
 # the base's repair settings for the revision's global route (flow/notch.tcl)
 NOTCH_GRT_SETTINGS = $(foreach name,$(GRT_SETTINGS),$(name)=$(call config_value,$(name)))
 
@@ -75,7 +81,8 @@ $(NOTCH_RESULTS)/place.inputs: notch-force
 	@$(NOTCH_STAMP) flow/notch_place.tcl flow/notch_common.tcl flow/eco_common.tcl \
 		NOTCH_MAX_DISPLACEMENT=$(NOTCH_MAX_DISPLACEMENT) NOTCH_LEGALIZE_WINDOWS="$(NOTCH_LEGALIZE_WINDOWS)" \
 		NOTCH_SPREAD_PASSES=$(NOTCH_SPREAD_PASSES) NOTCH_PLACEMENT=$(NOTCH_PLACEMENT) \
-		NOTCH_PLACE_DENSITY=$(NOTCH_PLACE_DENSITY)
+		NOTCH_PLACE_DENSITY=$(NOTCH_PLACE_DENSITY) NOTCH_OVERHANG_DENSITY=$(NOTCH_OVERHANG_DENSITY) \
+		NOTCH_OVERHANG_DEPTH=$(NOTCH_OVERHANG_DEPTH) flow/outline.tcl
 $(NOTCH_RESULTS)/repair.inputs: notch-force
 	@$(NOTCH_STAMP) flow/notch.tcl flow/notch_common.tcl flow/eco_common.tcl flow/hold_mend.tcl \
 		NOTCH_GRT_ITERATIONS=$(NOTCH_GRT_ITERATIONS) NOTCH_GRT_ADJUSTMENTS="$(NOTCH_GRT_ADJUSTMENTS)" $(NOTCH_GRT_SETTINGS)
@@ -95,7 +102,8 @@ $(NOTCH_RESULTS)/notch_place.odb: $(NOTCH_RESULTS)/notch_outline.odb $(NOTCH_RES
 	$(NOTCH_ORFS) RUN_SCRIPT=$(CURDIR)/flow/notch_place.tcl RUN_LOG_NAME_STEM=6_0_notch_place \
 		NOTCH_MAX_DISPLACEMENT=$(NOTCH_MAX_DISPLACEMENT) NOTCH_LEGALIZE_WINDOWS="$(NOTCH_LEGALIZE_WINDOWS)" \
 		NOTCH_SPREAD_PASSES=$(NOTCH_SPREAD_PASSES) NOTCH_PLACEMENT=$(NOTCH_PLACEMENT) \
-		NOTCH_PLACE_DENSITY=$(NOTCH_PLACE_DENSITY) run
+		NOTCH_PLACE_DENSITY=$(NOTCH_PLACE_DENSITY) NOTCH_OVERHANG_DENSITY=$(NOTCH_OVERHANG_DENSITY) \
+		NOTCH_OVERHANG_DEPTH=$(NOTCH_OVERHANG_DEPTH) run
 	@test -s $@ || { echo "the revision's placement step wrote no $@"; exit 1; }
 
 $(NOTCH_RESULTS)/notch_repaired.odb: $(NOTCH_RESULTS)/notch_place.odb $(NOTCH_RESULTS)/repair.inputs

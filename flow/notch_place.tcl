@@ -67,8 +67,42 @@ utl::info FLW 124 "[llength $locked] clock tree cells held"
 foreach name $strip_cells {
   [$block findInst $name] setPlacementStatus NONE
 }
+
+# The new inner corner stands over a data channel, whose rows east of the
+# new core edge lie under the notch. Their cells reach the west leg only
+# through the gcells at the corner, which the global router ran full and
+# then cut through the notch itself (run notch_5). The base left line-state
+# cells there beside the strip, so global placement holds those rows to
+# NOTCH_OVERHANG_DENSITY percent over NOTCH_OVERHANG_DEPTH um below the
+# corner, and the blockage goes again before legalization.
+source $flow/outline.tcl
+lassign [outline_core] - - - - corner_x corner_y
+set channel_east {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "fakeram_256x128" || ![string match *data* [$inst getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set west [outline_microns [$box xMin]]
+  if { $west > $corner_x && [outline_microns [$box yMax]] <= $corner_y \
+         && ($channel_east == {} || $west < $channel_east) } {
+    set channel_east $west
+  }
+}
+set overhang {}
+if { $channel_east != {} && $::env(NOTCH_OVERHANG_DENSITY) < 100 } {
+  set bottom [expr { $corner_y - $::env(NOTCH_OVERHANG_DEPTH) }]
+  set overhang [create_blockage -region [list $corner_x $bottom $channel_east $corner_y] \
+    -max_density $::env(NOTCH_OVERHANG_DENSITY)]
+  utl::info FLW 127 [format "channel under the corner: %.2f %.2f %.2f %.2f um at most %s%% full for global placement" \
+    $corner_x $bottom $channel_east $corner_y $::env(NOTCH_OVERHANG_DENSITY)]
+}
+
 log_cmd global_placement -incremental -density $::env(NOTCH_PLACE_DENSITY) -skip_io \
   -pad_left 0 -pad_right 0
+if { $overhang != {} } {
+  odb::dbBlockage_destroy $overhang
+}
 log_cmd detailed_placement
 notch_unlock $locked
 
