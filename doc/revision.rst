@@ -49,11 +49,14 @@ What changes
      - those of ``base`` are removed and ``flow/notch_blockage.tcl`` makes
        them again from the new die polygon
    * - cells in the strip
-     - moved to free gaps west of the new edge, near their nets; the other
-       cells stay unless the legalizer needs them to shift
+     - placed west of the new edge, either in free gaps near their nets
+       with the other cells held (``NOTCH_PLACEMENT=gaps``) or by
+       incremental global placement with every cell but the clock tree's
+       free to move (``global``)
    * - wires
-     - every signal net is routed again, globally and in detail, and
-       repaired as in the base's global route step
+     - every signal net but the clock trunk's unmoved nets is routed
+       again, globally and in detail, and repaired as in the base's global
+       route step
 
 Steps
 =====
@@ -91,29 +94,59 @@ renews the system-reserved obstructions outside the polygon but clears the
 routing tracks. The kit's track script makes them again from the unchanged
 die box, and the step stops (``FLW-0107``) unless they equal the base's.
 
-Each of the strip's cells goes to the nearest free gap of its size, row by
-row, and then, in two passes, to the free gap nearest the middle of its
-nets where that shortens its wire (``flow/notch_common.tcl``). The
-legalizer then confirms them with every other cell locked; should a cell
-find no site, the cells within a growing window around the strip's cells
-are freed too, and those that keep their sites get the base's orientation
-back. The rows beside the strip are about three quarters full, so the
-strip's cells land far from their nets: in run ``notch_4`` they travelled
-52 um on average, the global route's demand grew by 44% and its overflow
-did not clear. Placed again by incremental global placement with their
-neighbours, the revision came near a clean global route, but 85.4% of the
-instances moved, against the limit of 20%, so the flow does not do that.
+``NOTCH_PLACEMENT`` chooses how the strip's cells are placed. With ``gaps``
+(the default) each of the strip's cells goes to the nearest free gap of its
+size, row by row, and then, in two passes, to the free gap nearest the
+middle of its nets where that shortens its wire
+(``flow/notch_common.tcl``). The legalizer then confirms them with every
+other cell locked; should a cell find no site, the cells within a growing
+window around the strip's cells are freed too, and those that keep their
+sites get the base's orientation back. The rows beside the strip are about
+three quarters full, so the strip's cells land far from their nets: in run
+``notch_4`` they travelled 52 um on average, the global route's demand grew
+by 44% and its overflow did not clear.
 
-Every signal net then loses its wires, and the repair step routes the
+With ``global`` the strip's cells start unplaced and
+``global_placement -incremental`` places them at ``NOTCH_PLACE_DENSITY``
+(the base's ``PLACE_DENSITY``) with the clock tree's buffers and gates held where the
+base put them. The legalizer then places every cell, and those that keep
+their sites get the base's orientation back. On run r18's base the cells
+(7,280 um2) fill 91% of the free rows, so the placer raises the density to
+what they need (0.918). The routability mode of the base's placement does
+not run in incremental placement: given ``-routability_driven``, the placer
+made no routability iteration. Nearly every instance moves, by 0.5 um on
+average, and the revision misses the limit of 20% on the moved share (run
+``notch_5``).
+
+The new inner corner stands over data channel 2, whose rows east of the new
+core edge lie under the notch. Their cells reach the west leg only through
+the corner, so with ``global`` they are held to ``NOTCH_OVERHANG_DENSITY``
+(20%) over ``NOTCH_OVERHANG_DEPTH`` (28.56 um) below the corner during
+global placement. In the base these rows hold line-state cells beside the
+strip.
+
+The trunk nets of ``clk`` (rule ``clock_trunk``) whose cells all stay in
+place and whose wires keep out of the strip keep the base's wires, and
+their cells are held through the repair. The trunk's root buffer stands at
+the inner corner and the trunk runs along the band over the data row.
+Routed again there, it made the global router take the rule off one trunk
+net after each full round of iterations that left overflow on it
+(``GRT-0273``) and start the round again. The global router routes no net
+that has wires. The trunk nets whose buffers stood in the strip are placed
+anew, and they are routed again without the rule.
+
+Every other signal net loses its wires, and the repair step routes the
 whole design globally with the capacity held back by
-``NOTCH_GRT_ADJUSTMENTS`` (the base's by default) and repairs it as
-``flow/global_route.tcl`` does (slew with its margin, setup with 50 ps,
-hold in mending rounds, each followed by legalization and an incremental
-route). The base's route gate (``flow/route_gate.sh``) judges the result
-before the detailed route, which runs in full up to the base's last
-iteration. Should the router stop with ``DRT-1231`` on a pin whose net has
-wires, that net loses them and the route starts again, at most
-``NOTCH_ROUTE_ATTEMPTS`` (4) times.
+``NOTCH_GRT_ADJUSTMENTS`` and repairs it as ``flow/global_route.tcl`` does
+(slew with its margin, setup with 50 ps, hold in mending rounds, each
+followed by legalization and an incremental route). The capacity held back
+is 0.20 on M2 to M4 and none on M5 to M7, since every east-west wire from
+the channels east of the corner crosses the data row on M6 and turns north
+over the macros on M5 and M7, where no pin is reached. The base's route
+gate (``flow/route_gate.sh``) judges the result before the detailed route,
+which runs in full up to the base's last iteration. Should the router stop
+with ``DRT-1231`` on a pin whose net has wires, that net loses them and the
+route starts again, at most ``NOTCH_ROUTE_ATTEMPTS`` (4) times.
 
 Checks
 ======
@@ -216,3 +249,11 @@ extra iterations. Placed again by incremental global placement, the
 revision's global route came to 513 gcells over capacity after 20, all at
 the inner corner, while 85.4% of the instances moved, against the limit
 of 20%.
+
+On run r18's base (``runs/notch_5.rst``), placed again by incremental
+global placement, 85.1% of the instances moved and the starting
+utilization was 55.8%. With no capacity held back on M5 to M7, 0.20 on M2
+to M4, the trunk's wires kept and channel 2's rows under the notch limited,
+the global route still kept 52 gcells over capacity after 50 extra
+iterations, most of them at the mouth of channel 2 under the inner corner,
+so the revision has no routed database on that base either.
