@@ -59,9 +59,10 @@ met the rest of it through the corner.
 
 The clock trunk's root buffer ``clkbuf_0_clk`` stands at (80.95, 89.37)
 um, and ``clknet_0_clk`` runs along the band over the data row from x 34.8
-to 96.5 um. Routed again with its rule, it was the first net whose rule
-the router took off once its extra iterations ran out with overflow, and
-each of up to 21 trunk nets could start them again::
+to 96.5 um. Routed again with its rule on the tree-stage copy, it was the
+first net whose rule the router took off once its 20 extra iterations ran
+out with overflow, and each of up to 21 trunk nets could start them
+again::
 
   [INFO GRT-0102] Start extra iteration 19/20
   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk
@@ -170,17 +171,18 @@ What it shows
 
 The corner's overflow is one of capacity. After 5 extra iterations the
 capacity released on M5 to M7 took the gcells over capacity from 1,244 to
-256 on the tree-stage copy, and on r18's base the trunk's kept wires, 0.20
-on M2 to M4 and the limit in channel 2 took them from 271 to 165 and ended
-the router's restarts, but 50 iterations left 52. Every wire out of channel 2 northwards
-now passes the 3.9 um between bank 2 and the new core edge or climbs over
-the macros, and the line state, spread over channel 2 and the corner in
-the base, talks across that mouth. The limit could not be widened to the
-whole channel, since the rows are 91% full and the legalizer then found
-no site for cells by the north result pins. A lasting fix needs room at
-the corner in the base, such as a data row order or a strip width that
-keeps the revision's corner off a channel, or the line state kept out of
-channel 2 in the base's own placement.
+256 on the tree-stage copy. On r18's base the moved trunk nets without
+their rule, 0.20 on M2 to M4 and the limit in channel 2 took them from 271
+to 165 and ended the router's restarts, but 50 iterations left 52. Every
+wire out of channel 2 northwards now passes the 3.9 um between bank 2 and
+the new core edge or climbs over the macros, and the line state, spread
+over channel 2 and the corner in the base, talks across that mouth. The
+limit could not be widened to the whole channel, since the rows are 91%
+full and the legalizer then found no site for cells by the north result
+pins. A lasting fix needs room at the corner in the base, such as a data
+row order or a strip width that keeps the revision's corner off a
+channel, or the line state kept out of channel 2 in the base's own
+placement.
 
 An early sign-off run on the placed database passed its five checks::
 
@@ -189,8 +191,9 @@ An early sign-off run on the placed database passed its five checks::
 Not reached: the route gate, the detailed route, the final report and
 GDS, ``make notch-check`` on a routed database and ``signoff run``, so the
 revision has no router violation count, no timing on routed wires and no
-sign-off verdict. The layout picture shows the placed revision with the
-gcells over capacity after the last trial's global route.
+sign-off verdict. The picture was drawn by ``flow/layout_picture.py`` from
+a DEF written from the placed database (``notch_place.odb``), with the
+last trial's congestion report after 50 extra iterations as the markers.
 
 .. image:: notch_5.png
    :width: 320
