@@ -79,6 +79,9 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 129 "[llength $relaxed] trunk nets routed again without their rule: $relaxed"
+# The trunk's buffers are held from the repair too. Its clock gates stay
+# free, since a held gate stops the repair with RSZ-3006 where it buffers
+# the gate's enable (select.record_gate.gate in run notch_5).
 set trunk_cells {}
 foreach net $trunk {
   $net setDoNotTouch 1
@@ -86,7 +89,9 @@ foreach net $trunk {
     set inst [$iterm getInst]
     if { [$inst getPlacementStatus] == "PLACED" } {
       $inst setPlacementStatus LOCKED
-      $inst setDoNotTouch 1
+      if { [string match BUF* [[$inst getMaster] getName]] } {
+        $inst setDoNotTouch 1
+      }
       lappend trunk_cells $inst
     }
   }
