@@ -162,9 +162,27 @@ Timing before the repair, at the slow corner (typical-only SRAM views)::
   [INFO FLW-0111] global route before repair: setup -507.6 ps, hold -225.0 ps
 
 The base's own global route read -493.5 ps and -28.3 ps before its repair
-and -6.2 ps and +12.1 ps after it. The repair on the congested route was
-stopped in its slew repair for time, so no figure after repair exists,
-and the route gate, which requires no overflow, was not run.
+and -6.2 ps and +12.1 ps after it. On the revision's route the repair
+stopped after 34,000 of 49,287 nets in its slew repair::
+
+  [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'select.record_gate.gate/ENA' is dont_touch. Cannot insert a buffer
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net lookup.stage2_valid
+
+The step had held the kept trunk's clock gates with its buffers. It now
+holds only the buffers, as the base's global route step does (commit
+c76a540). That repair ran through on the same placement after a global
+route without extra iterations (overflow 3,996, route at the router's
+first pass), so its timing is that of a shorter route than a clean one::
+
+  [INFO FLW-0111] global route before repair: setup -216.5 ps, hold -53.9 ps
+  [INFO FLW-0112] global route after repair: setup -59.7 ps, hold -28.6 ps
+  [INFO FLW-0122] repair: 2693 instances added, 9691 moved or resized
+
+Setup there misses the route gate's -45.45 ps and hold its -25 ps, beside
+the overflow. The same step with 100 extra iterations came to 64 and 51
+gcells over capacity after 55 and 60, and its 62nd iteration had run 18
+minutes when it was stopped, so the route gate was not run on any
+revision route.
 
 What it shows
 =============
