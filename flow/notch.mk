@@ -9,6 +9,23 @@ NOTCH_CHECK_BASE = --base $(NOTCH_BASE)/6_final.odb --floorplan $(NOTCH_BASE)/2_
 NOTCH_OUTLINE_SCRIPTS := flow/notch_outline.tcl flow/notch_blockage.tcl flow/outline.tcl \
 	flow/eco_common.tcl flow/pin_order.txt
 
+# The strip's cells go to the free gaps of the base's rows with every other
+# cell held (gaps), or are placed again by incremental global placement with
+# their neighbours at NOTCH_PLACE_DENSITY (global, flow/notch_place.tcl).
+# On route_13's base the gaps moved 11.8% of the instances but left 15,490
+# gcells over capacity after 20 extra iterations of the global route, and
+# global placement came to 513 with 85.4% of the instances moved (run
+# notch_4).
+NOTCH_PLACEMENT ?= gaps
+NOTCH_PLACE_DENSITY ?= $(call config_value,PLACE_DENSITY)
+# With global placement the rows of the data channel under the new inner
+# corner are held to this share (percent) over this depth (um) below it
+# (flow/notch_place.tcl). Of the 48 um2 of cells there on run r18's base,
+# 35 um2 belong to the line state, which needs no place in the channel.
+NOTCH_OVERHANG_DENSITY ?= 20
+NOTCH_OVERHANG_DEPTH ?= 28.56
+
+# gaps
 # The strip's cells may travel this far (um) in legalization with the other
 # cells locked. After a failure they are legalized again with the placed
 # cells within each of these windows (um) around them free too, until one
@@ -30,9 +47,16 @@ NOTCH_ROUTE_END_ITERATION ?= $(call config_value,DETAILED_ROUTE_END_ITERATION)
 NOTCH_ROUTE_ATTEMPTS ?= 4
 # the global route's extra iterations, as the base's
 NOTCH_GRT_ITERATIONS ?= $(GRT_ITERATIONS)
-# Capacity held back from the global router, as the base's
-# (flow/global_route.tcl) unless set.
-NOTCH_GRT_ADJUSTMENTS ?= M2-M4 0.25 M5-M7 0.10
+# Capacity held back from the global router: M2 to M4 as the base's
+# (flow/global_route.tcl), none on M5 to M7. The revision's inner corner
+# stands over data channel 2, and every east-west wire from the channels
+# east of it crosses the data row on M6 and turns north over the macros on
+# M5 and M7, where there is no pin to reach. On the placement of a copy of
+# run r18's tree-stage database, with the trunk's rule off, the global
+# route held 1,244 gcells over capacity after 5 extra iterations with the
+# base's 0.10 on M5 to M7, 516 with none on M6 alone and 256 with none on
+# M5 to M7; 0.20 on M2 to M4 gained little more (251).
+NOTCH_GRT_ADJUSTMENTS ?= M2-M4 0.20 M5-M7 0
 # the base's repair settings for the revision's global route (flow/notch.tcl)
 NOTCH_GRT_SETTINGS = $(foreach name,$(GRT_SETTINGS),$(name)="$(call config_value,$(name))")
 
@@ -56,7 +80,9 @@ $(NOTCH_RESULTS)/outline.inputs: notch-force
 $(NOTCH_RESULTS)/place.inputs: notch-force
 	@$(NOTCH_STAMP) flow/notch_place.tcl flow/notch_common.tcl flow/eco_common.tcl \
 		NOTCH_MAX_DISPLACEMENT=$(NOTCH_MAX_DISPLACEMENT) NOTCH_LEGALIZE_WINDOWS="$(NOTCH_LEGALIZE_WINDOWS)" \
-		NOTCH_SPREAD_PASSES=$(NOTCH_SPREAD_PASSES)
+		NOTCH_SPREAD_PASSES=$(NOTCH_SPREAD_PASSES) NOTCH_PLACEMENT=$(NOTCH_PLACEMENT) \
+		NOTCH_PLACE_DENSITY=$(NOTCH_PLACE_DENSITY) NOTCH_OVERHANG_DENSITY=$(NOTCH_OVERHANG_DENSITY) \
+		NOTCH_OVERHANG_DEPTH=$(NOTCH_OVERHANG_DEPTH) flow/outline.tcl
 $(NOTCH_RESULTS)/repair.inputs: notch-force
 	@$(NOTCH_STAMP) flow/notch.tcl flow/notch_common.tcl flow/eco_common.tcl flow/hold_mend.tcl \
 		NOTCH_GRT_ITERATIONS=$(NOTCH_GRT_ITERATIONS) NOTCH_GRT_ADJUSTMENTS="$(NOTCH_GRT_ADJUSTMENTS)" $(NOTCH_GRT_SETTINGS)
@@ -75,8 +101,10 @@ $(NOTCH_RESULTS)/notch_outline.odb: $(NOTCH_RESULTS)/outline.inputs | $(NOTCH_BA
 $(NOTCH_RESULTS)/notch_place.odb: $(NOTCH_RESULTS)/notch_outline.odb $(NOTCH_RESULTS)/place.inputs
 	$(NOTCH_ORFS) RUN_SCRIPT=$(CURDIR)/flow/notch_place.tcl RUN_LOG_NAME_STEM=6_0_notch_place \
 		NOTCH_MAX_DISPLACEMENT=$(NOTCH_MAX_DISPLACEMENT) NOTCH_LEGALIZE_WINDOWS="$(NOTCH_LEGALIZE_WINDOWS)" \
-		NOTCH_SPREAD_PASSES=$(NOTCH_SPREAD_PASSES) run
-	@test -s $@ || { echo "the revision's legalization step wrote no $@"; exit 1; }
+		NOTCH_SPREAD_PASSES=$(NOTCH_SPREAD_PASSES) NOTCH_PLACEMENT=$(NOTCH_PLACEMENT) \
+		NOTCH_PLACE_DENSITY=$(NOTCH_PLACE_DENSITY) NOTCH_OVERHANG_DENSITY=$(NOTCH_OVERHANG_DENSITY) \
+		NOTCH_OVERHANG_DEPTH=$(NOTCH_OVERHANG_DEPTH) run
+	@test -s $@ || { echo "the revision's placement step wrote no $@"; exit 1; }
 
 $(NOTCH_RESULTS)/notch_repaired.odb: $(NOTCH_RESULTS)/notch_place.odb $(NOTCH_RESULTS)/repair.inputs
 	$(NOTCH_ORFS) RUN_SCRIPT=$(CURDIR)/flow/notch.tcl RUN_LOG_NAME_STEM=6_0_notch_repair \
