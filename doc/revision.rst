@@ -110,7 +110,7 @@ With ``global`` the strip's cells start unplaced and
 ``global_placement -incremental`` places them at ``NOTCH_PLACE_DENSITY``
 (the base's ``PLACE_DENSITY``) with the clock tree's buffers and gates held where the
 base put them. The legalizer then places every cell, and those that keep
-their sites get the base's orientation back. On run r18's base the cells
+their sites get the base's orientation back. On run route_18's base the cells
 (7,280 um2) fill 91% of the free rows, so the placer raises the density to
 what they need (0.918). The routability mode of the base's placement does
 not run in incremental placement: given ``-routability_driven``, the placer
@@ -250,7 +250,7 @@ revision's global route came to 513 gcells over capacity after 20, all at
 the inner corner, while 85.4% of the instances moved, against the limit
 of 20%.
 
-On run r18's base (``runs/notch_5.rst``), placed again by incremental
+On run route_18's base (``runs/notch_5.rst``), placed again by incremental
 global placement, 85.1% of the instances moved and the starting
 utilization was 55.8%. With no capacity held back on M5 to M7, 0.20 on M2
 to M4, the trunk's wires kept and channel 2's rows under the notch limited,

@@ -20,7 +20,7 @@ NOTCH_PLACEMENT ?= gaps
 NOTCH_PLACE_DENSITY ?= $(call config_value,PLACE_DENSITY)
 # With global placement the rows of the data channel under the new inner
 # corner are held to this share (percent) over this depth (um) below it
-# (flow/notch_place.tcl). Of the 48 um2 of cells there on run r18's base,
+# (flow/notch_place.tcl). Of the 48 um2 of cells there on run route_18's base,
 # 35 um2 belong to the line state, which needs no place in the channel.
 NOTCH_OVERHANG_DENSITY ?= 20
 NOTCH_OVERHANG_DEPTH ?= 28.56
@@ -52,7 +52,7 @@ NOTCH_GRT_ITERATIONS ?= $(GRT_ITERATIONS)
 # stands over data channel 2, and every east-west wire from the channels
 # east of it crosses the data row on M6 and turns north over the macros on
 # M5 and M7, where there is no pin to reach. On the placement of a copy of
-# run r18's tree-stage database, with the trunk's rule off, the global
+# run route_18's tree-stage database, with the trunk's rule off, the global
 # route held 1,244 gcells over capacity after 5 extra iterations with the
 # base's 0.10 on M5 to M7, 516 with none on M6 alone and 256 with none on
 # M5 to M7; 0.20 on M2 to M4 gained little more (251).

@@ -710,7 +710,10 @@ The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_11's base: legalized and repaired, stopped in its global route; route_12's base: 16 cells without a site, runs/route_13.rst),
 and :doc:`notch_4` (route_13's base: the strip's cells alone left 15,490
 gcells over capacity, placed again with their neighbours 513 but 85.4% of
-the instances moved; stopped in its global route).
+the instances moved; stopped in its global route), and :doc:`notch_5`
+(route_18's base, placed again with their neighbours, M5 to M7 released,
+the clock trunk kept: 52 gcells over capacity after 50 extra iterations
+at 85.1% moved; stopped in its global route).
 
 :doc:`strip_3` held the notch strip to 30% and 45% of its sites in global
 placement: the base's global route kept 677 gcells over capacity after 20

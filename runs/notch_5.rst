@@ -2,8 +2,8 @@
 notch_5
 =======
 
-The ``notch`` revision on run r18's base (commit fcad6a7), with a copy of
-r18's base results in a build folder of its own, whose stage stamps showed
+The ``notch`` revision on run route_18's base (commit fcad6a7), with a copy of
+route_18's base results in a build folder of its own, whose stage stamps showed
 every base stage unchanged. The revision's steps ran one by one through
 their ``make`` targets with ``NOTCH_PLACEMENT=global``, and the trials
 beside them ran the same scripts in flow variants of their own. Threads: 4
@@ -36,7 +36,7 @@ the placed database::
 
 The base's placement is routability-driven, but given
 ``-routability_driven`` the incremental placement made no routability
-iteration (on a copy of r18's tree-stage database, whose cells fill 88%
+iteration (on a copy of route_18's tree-stage database, whose cells fill 88%
 of the rows), and its result was the same as without.
 
 Where the overflow lies
@@ -189,7 +189,7 @@ What it shows
 
 The corner's overflow is one of capacity. After 5 extra iterations the
 capacity released on M5 to M7 took the gcells over capacity from 1,244 to
-256 on the tree-stage copy. On r18's base the moved trunk nets without
+256 on the tree-stage copy. On route_18's base the moved trunk nets without
 their rule, 0.20 on M2 to M4 and the limit in channel 2 took them from 271
 to 165 and ended the router's restarts, but 50 iterations left 52. Every
 wire out of channel 2 northwards now passes the 3.9 um between bank 2 and
