@@ -364,9 +364,11 @@ end (in run ``route_9``'s positions the ``VSS`` strap at x 100.008 um and
 the ``VDD`` strap at 101.096 um). The ``notch`` views are built from that
 revision's own final database, and its pin list, straps and timing replace
 the ``base`` figures above. No figure of the ``notch`` revision is given
-here, since it has not been built to the end: on run ``route_13``'s
-database the strip's cells were placed but the revision's global route
-kept its overflow (``runs/notch_4.rst``).
+here, since it has not been built to the end: on run ``route_18``'s
+database the strip's cells were placed again with their neighbours, and
+the revision's global route kept 52 gcells over capacity at the new inner
+corner (``runs/notch_5.rst``), and on run ``route_13``'s database the
+strip's cells placed in the free gaps left far more (``runs/notch_4.rst``).
 
 Views
 =====
