@@ -110,7 +110,19 @@ registers directly, ``lookup.stage2_slot[6]`` 86 um away at
 registers on trunk nets (FLW-0099) does not reach it, and the leaf move
 (FLW-0098) does not help a register that far from its net's centre. Both
 figures were read with ``openroad`` on the final database and the
-sign-off's SPEF; these routes were not traced further.
+sign-off's SPEF.
+
+Neither net detours. ``clknet_3_0_0_fill.fill_clock`` has 90.9 um of wire
+(36.6 um on M4, 38.1 um on M5, 15.0 um on M7) over a box of 36.2 x 53.5 um,
+and ``clknet_3_6_0_lookup.stage2_clock`` 124.7 um (95.4 um on M5) over
+7.2 x 113.1 um. The tree stage times clock wires with the platform's M5
+values (``set_wire_rc -clock -layer M5``), while the routed M4 and M5 wires
+of route_18 had 1.64 and 1.30 times that resistance and 1.17 and 1.22
+times the capacitance, so the longest hops of the tree read short there,
+and the more so the longer they are. Not tried: the tree stage on clock
+wires scaled to the extraction, and a leaf buffer for a register far from
+the driver of a gated leaf net (in route_18, registers up to 72.8 um from
+theirs stayed under 60 ps).
 
 The clock check (``scripts/check_clock.tcl``) missed register skew at
 every corner (101.2, 95.9 and 94.3 ps against 91 ps) and insertion at TT
