@@ -119,7 +119,17 @@ and ``clknet_3_6_0_lookup.stage2_clock`` 124.7 um (95.4 um on M5) over
 values (``set_wire_rc -clock -layer M5``), while the routed M4 and M5 wires
 of route_18 had 1.64 and 1.30 times that resistance and 1.17 and 1.22
 times the capacitance, so the longest hops of the tree read short there,
-and the more so the longer they are. Not tried: the tree stage on clock
+and the more so the longer they are. ``scripts/analysis/clock_tree.tcl``
+on this run's databases at SS puts the fill register's latest port
+register at these offsets from the mean::
+
+  tree stage's model (M5 values)         final database   +28.6 ps, 0 port registers over 45.5 ps
+  M5 values times 1.30 and 1.22          final database   +47.1 ps, 11 over
+  M5 values times 1.30 and 1.22          tree database    +47.4 ps, 11 over
+  extraction (sign-off SS SPEF)          final database   +58.1 ps, 80 over
+
+The scaled model reads two thirds of the gap already on the tree stage's
+database, where the stock model saw no port register outside. Not tried: the tree stage on clock
 wires scaled to the extraction, and a leaf buffer for a register far from
 the driver of a gated leaf net (in route_18, registers up to 72.8 um from
 theirs stayed under 60 ps).

@@ -3,8 +3,9 @@
 # port registers' arrivals about the mean of all registers.
 # Without SPEF, placement parasitics with the flow's clock wire model.
 # MATCH=pattern adds the offsets of the registers whose names match.
+# CLOCK_RC_SCALE="r c" scales that model's M5 resistance and capacitance.
 #   ODB=4_cts.odb [SPEF=grt.spef] CORNER=SS|TT|FF [MATCH=pattern] \
-#     openroad -exit -no_init scripts/analysis/clock_tree.tcl
+#     [CLOCK_RC_SCALE="1.30 1.22"] openroad -exit -no_init scripts/analysis/clock_tree.tcl
 set flow [file normalize [file dirname [info script]]/../../flow]
 set lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set corner $::env(CORNER)
@@ -20,8 +21,26 @@ read_sdc [file dirname $flow]/constraints/emmet_fcc.func.sdc
 if { [info exists ::env(SPEF)] } {
   read_spef $::env(SPEF)
 } else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set platform_rc $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  source $platform_rc
   set_wire_rc -clock -layer M5
+  if { [info exists ::env(CLOCK_RC_SCALE)] } {
+    lassign $::env(CLOCK_RC_SCALE) resistance_ratio capacitance_ratio
+    set rc_file [open $platform_rc]
+    set found 0
+    foreach line [split [read $rc_file] \n] {
+      if { [regexp {^\s*set_layer_rc\s+-layer\s+M5\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line \
+              -> resistance capacitance] } {
+        set_wire_rc -clock -resistance [expr { $resistance * $resistance_ratio }] \
+          -capacitance [expr { $capacitance * $capacitance_ratio }]
+        set found 1
+      }
+    }
+    close $rc_file
+    if { !$found } {
+      error "no set_layer_rc for M5 in $platform_rc"
+    }
+  }
   estimate_parasitics -placement
 }
 source $flow/clock_leaves.tcl
