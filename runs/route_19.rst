@@ -128,8 +128,8 @@ register at these offsets from the mean::
   M5 values times 1.30 and 1.22          tree database    +47.4 ps, 11 over
   extraction (sign-off SS SPEF)          final database   +58.1 ps, 80 over
 
-The scaled model reads two thirds of the gap already on the tree stage's
-database, where the stock model saw no port register outside. Not tried: the tree stage on clock
+The script counts 790 port registers (sign-off 804, 59 over). The scaled
+model reads two thirds of the gap already on the tree stage's database, where the stock model saw no port register outside. Not tried: the tree stage on clock
 wires scaled to the extraction, and a leaf buffer for a register far from
 the driver of a gated leaf net (in route_18, registers up to 72.8 um from
 theirs stayed under 60 ps).
