@@ -715,6 +715,11 @@ the instances moved; stopped in its global route), and :doc:`notch_5`
 the clock trunk kept: 52 gcells over capacity after 50 extra iterations
 at 85.1% moved; stopped in its global route).
 
+:doc:`clock_6` built the tree on clock wires scaled to the extraction, on
+route_19's placement: the fill register's branch stayed as late (+48.3 ps
+on the scaled model, 19 port registers beyond 45.5 ps), so the change
+stays out of the flow.
+
 :doc:`strip_3` held the notch strip to 30% and 45% of its sites in global
 placement: the base's global route kept 677 gcells over capacity after 20
 extra iterations at 30% and 40 of overflow after 50 at 45%, and the
