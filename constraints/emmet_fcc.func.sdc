@@ -101,7 +101,8 @@ if {[info exists ::env(SCAN_ENABLE_FREE)]} {
 # crossings between clk and reg_clk
 # The clocks are asynchronous. Every crossing ends in a synchronizer (ENABLE, the
 # request and acknowledge toggles) or is data that its handshake holds for several
-# cycles (RECORD_BASE, the request address, the read data). Each path is bounded to
+# cycles (the copy of RECORD_BASE taken when ENABLE is set, the request address,
+# the read data, which a core reset does not reload). Each path is bounded to
 # one functional clk period instead, so held data settles before the toggle that
 # releases it.
 set crossing_delay 909

@@ -462,8 +462,8 @@ Requests that meet
    * - a status or counter read across ``rst_n``
      - a read whose value the core has not yet captured completes after the
        core leaves reset, with the value after reset (counters 0). A read
-       whose value was captured before the reset can complete during the
-       reset with that value
+       whose value was captured before the reset completes with that value,
+       during the reset or after it
    * - RECORD_BASE written while ENABLE is 1
      - the write is ignored
    * - ENABLE cleared with fetches outstanding

@@ -95,7 +95,8 @@ Units
        output stage
    * - ``register_bridge``
      - request and acknowledge port on ``reg_clk``, configuration registers,
-       handshake to the core clock for status and counters
+       the copy of RECORD_BASE taken when ENABLE is set, handshake to the
+       core clock for status and counters
    * - ``control_registers``
      - core side of the register port: synchronized enable, configuration
        copy, status and counters (events are registered before the counters,
@@ -545,7 +546,14 @@ needs the core (status and counters) waits until the core is out of reset.
 
 A register reset alone clears ENABLE and RECORD_BASE. The core sees ENABLE
 fall, stops accepting, and completes every accepted lookup with the
-RECORD_BASE that it copied when it was enabled.
+RECORD_BASE that it copied when it was enabled. The core copies RECORD_BASE
+from a copy that the bridge takes on the ``reg_clk`` edge that sets ENABLE.
+That copy takes no reset, so a load that still sees ENABLE set after a
+register reset has begun copies the enabled base, never a cleared one.
+
+The core loads a status or counter read's data once a request. After a core
+reset the request, still high, is served again without a new load, so a read
+whose data was loaded before the reset returns that value.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
 ``scan_enable`` is 1, and every clock gate is held open through its test

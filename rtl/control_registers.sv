@@ -28,6 +28,7 @@ module control_registers (
     logic        request_synced;
     logic        core_stopped;
     logic        address_held;
+    logic        data_served;
     logic        address_load;
     logic        data_load;
     logic        base_clock;
@@ -147,8 +148,15 @@ module control_registers (
         end
     end
 
+    // a core reset clears the acknowledge, and the request, still high, is
+    // served again while the bridge may be capturing read_data. read_data is
+    // therefore loaded once a request, and data_served takes no reset.
+    always_ff @(posedge clk) begin
+        data_served <= request_synced & (data_served | data_load);
+    end
+
     assign address_load = request_synced & !address_held;
-    assign data_load = address_held & !acknowledge_toggle;
+    assign data_load = address_held & !acknowledge_toggle & !data_served;
 
     clock_gate address_gate (
         .clk         (clk),

@@ -39,10 +39,13 @@ module register_bridge #(
     logic        base_high_load;
     logic        base_low_clock;
     logic        base_high_clock;
+    logic        enabled_base_load;
+    logic        enabled_base_clock;
     logic        address_clock;
     logic        rdata_clock;
     logic [26:0] record_base_low;
     logic [31:0] record_base_high;
+    logic [58:0] enabled_base;
     logic [31:0] local_value;
 
     // decode
@@ -141,7 +144,23 @@ module register_bridge #(
         end
     end
 
-    assign record_base = {record_base_high, record_base_low, 5'b00000};
+    // the core copies RECORD_BASE as it stood when ENABLE was set. A register
+    // reset clears RECORD_BASE at once but reaches the core's ENABLE two clk
+    // edges later, so this copy takes no reset.
+    assign enabled_base_load = reset_n & write_start & (reg_addr == ADDRESS_CONTROL) & reg_wdata[0] & !enable;
+
+    clock_gate enabled_base_gate (
+        .clk         (reg_clk),
+        .enable      (enabled_base_load),
+        .test_enable (scan_enable),
+        .gated_clk   (enabled_base_clock)
+    );
+
+    always_ff @(posedge enabled_base_clock) begin
+        enabled_base <= {record_base_high, record_base_low};
+    end
+
+    assign record_base = {enabled_base, 5'b00000};
 
     // read data
     always_comb begin
