@@ -280,8 +280,9 @@ empty reorder buffer, a hit is offered on the result outputs from the sixth
 edge after its acceptance edge, because the result register (loaded six edges
 after the input register) drives the outputs.
 
-A lookup can wait behind a miss of an earlier lookup. Up to 256 lookups can
-be in flight. A lookup that misses is fetched once for all lookups of its
+A lookup can wait behind a miss of an earlier lookup. Up to 258 accepted
+lookups can wait for their results to be taken: 256 in the reorder buffer and
+two in the result stage. A lookup that misses is fetched once for all lookups of its
 flow that miss while its fetch is open.
 
 AXI4 read master
@@ -314,10 +315,12 @@ An access is a four-phase handshake on ``reg_clk``. The host raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the
 block raises ``reg_ack`` when the access is done (with ``reg_rdata`` valid for
 a read), the host lowers ``reg_req``, and the block lowers ``reg_ack``. The
-host starts the next access only after ``reg_ack`` is low. An access to a
-register on ``reg_clk`` completes in two ``reg_clk`` cycles. An access to a
-status or counter register crosses to ``clk`` and back and completes in about
-six ``reg_clk`` cycles.
+host starts the next access only after ``reg_ack`` is low. An access
+completes in two ``reg_clk`` cycles, counted from the edge after which
+``reg_req`` rises to the first edge at which ``reg_ack`` is high. A read of a
+status or counter register crosses to ``clk`` and back and completes in six
+at the rated clocks. An access raised in the two cycles after ``reg_rst_n``
+rises can take two more.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +346,7 @@ six ``reg_clk`` cycles.
    * - 0x02
      - STATUS
      - RO
-     - 0
+     - 0x2
      - ``clk``
      - bit 0 RUNNING (core state running), bit 1 IDLE (core idle)
    * - 0x04
@@ -415,8 +418,9 @@ RECORD_BASE when it is next enabled and idle (see the specification's core
 state), and clears the cache then.
 
 Start-up: write RECORD_BASE_LO and RECORD_BASE_HI, then write CONTROL with
-ENABLE set. ``lookup_ready`` and ``invalidate_ready`` rise a few cycles after
-the synchronized ENABLE reaches the core.
+ENABLE set. With the core idle, ``lookup_ready`` is first high after the
+fifth to seventh ``clk`` edge that follows the ``reg_clk`` edge at which
+ENABLE is written.
 
 Requests that meet
 ==================
@@ -442,7 +446,8 @@ Requests that meet
        lookup accepted earlier may return it. An entry allocated at the
        handshake edge counts as after it, because its read is issued later.
        The control plane is expected to update host memory before it raises
-       ``invalidate_valid``
+       ``invalidate_valid``. Lookups accepted before the handshake can return
+       the old record or a newer one, in any order of versions
    * - an invalidate and a fill of one flow in flight
      - the fill's entry is cancelled: the fetched record completes the
        lookups already waiting on it and is not installed. The next lookup of

@@ -276,7 +276,10 @@ Fetch and fill
 
 The fetch master issues one read for each entry with an address pending, the
 lowest entry index first. The chosen entry is registered as a one-hot choice,
-and its index and flow ID are selected in the cycle after. The address adds
+and its index and flow ID are selected in the cycle after. The choice
+register is loaded only while it is empty, so an entry that becomes pending
+later can follow up to three reads of higher index: the one offered on the
+address channel and two already chosen. The address adds
 the flow ID into RECORD_BASE bits 36:5 and takes bits 63:37 plus the carry
 by a select, because the base is static while lookups run. ``axi_arvalid``
 is a register output and the address is held until ``axi_arready``. Every
@@ -384,7 +387,8 @@ Core state
      - meaning
      - next
    * - stopped
-     - after the core reset; no lookup or invalidate is accepted
+     - after the core reset; no lookup is accepted and no invalidate is
+       captured, but an invalidate captured before the stop completes
      - load, when the synchronized ENABLE is 1 and the core is idle
    * - load
      - one cycle: RECORD_BASE is copied into the core clock domain and every
@@ -394,7 +398,8 @@ Core state
      - lookups and invalidates are accepted
      - stopped, when the synchronized ENABLE is 0
 
-The core is idle when the reorder buffer is empty, every miss table entry is
+The core is idle when the reorder buffer is empty (results waiting in the
+result stage do not count), every miss table entry is
 free, the fill register is empty and the invalidate unit is idle. After ENABLE
 falls, accepted lookups complete and outstanding reads finish with the copied
 RECORD_BASE. Every enable after a stop therefore starts from an empty cache
