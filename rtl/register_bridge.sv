@@ -192,4 +192,13 @@ module register_bridge #(
         end
     end
 
+    // core read data holds from the acknowledge to its capture
+    logic [31:0] read_data_previous;
+
+    always_ff @(posedge reg_clk) begin
+        read_data_previous <= read_data_async;
+        if (core_done && reset_n)
+            assert (read_data_async == read_data_previous);
+    end
+
 endmodule

@@ -245,6 +245,14 @@ module emmet_fcc_tb;
     int           release_edges;
     int           release_to_ready[$];
 
+    // reset sweeps
+    bit           base_check;
+    logic [63:0]  enabled_base;
+    longint       reads_checked;
+    bit           load_pending;
+    logic [63:0]  load_base;
+    int           next_sweep_flow;
+
     // clocks: the core clock alternates half periods so that its mean period is exact in 1 ps steps
     initial begin
         if (!$value$plusargs("period_ns=%f", period_ns))
@@ -260,12 +268,26 @@ module emmet_fcc_tb;
         end
     end
 
+    // the register clock rises at 8.3 ns and every 10 ns after. A test sets its phase against clk
+    // through reg_clk_wanted, which stretches one low phase (to under 15 ns) so that a rising edge
+    // lands at that time; it must be set at least 20 ns ahead.
+    realtime      reg_clk_rise;
+    realtime      reg_clk_wanted;
+
     initial begin
         reg_clk = 1'b0;
-        #3.3;
+        reg_clk_rise = 8.3;
+        reg_clk_wanted = 0;
         forever begin
+            #(reg_clk_rise - $realtime);
+            reg_clk = 1'b1;
             #5.0;
-            reg_clk = ~reg_clk;
+            reg_clk = 1'b0;
+            reg_clk_rise += 10.0;
+            if (reg_clk_wanted >= reg_clk_rise) begin
+                reg_clk_rise = reg_clk_wanted - 10.0 * $floor((reg_clk_wanted - reg_clk_rise) / 10.0);
+                reg_clk_wanted = 0;
+            end
         end
     end
 
@@ -313,6 +335,12 @@ module emmet_fcc_tb;
         release_measure = 1'b0;
         release_ready_seen = 1'b1;
         release_edges = 0;
+        base_check = 1'b0;
+        enabled_base = '0;
+        reads_checked = 0;
+        load_pending = 1'b0;
+        load_base = '0;
+        next_sweep_flow = 0;
         watchdog_ns = 120000.0;
     end
 
@@ -448,6 +476,31 @@ module emmet_fcc_tb;
             if (lookup_ready) begin
                 release_ready_seen = 1'b1;
                 release_to_ready.push_back(release_edges - 1);
+            end
+        end
+    end
+
+    // every read of a sweep is at the enabled RECORD_BASE plus a flow ID times 32
+    always @(posedge clk) begin
+        logic [63:0] offset;
+        if (base_check && rst_n && axi_arvalid && axi_arready) begin
+            reads_checked++;
+            offset = axi_araddr - enabled_base;
+            if (offset[4:0] != 5'd0 || offset[63:37] != '0)
+                fail($sformatf("araddr %h is not the enabled RECORD_BASE %h plus a flow ID times 32", axi_araddr, enabled_base));
+        end
+    end
+
+    // The core copies RECORD_BASE at its load, and a register reset after the load leaves that copy
+    // in use. The model copies at the first acceptance, so it is handed the enabled base as soon as
+    // lookup_ready shows the load.
+    always @(negedge clk) begin
+        if (load_pending && lookup_ready) begin
+            load_pending = 1'b0;
+            if (model.need_load) begin
+                model.clear_cache();
+                model.core_base = load_base;
+                model.need_load = 1'b0;
             end
         end
     end
@@ -658,6 +711,49 @@ module emmet_fcc_tb;
         #0.2;
         rst_n = 1'b1;
         repeat (2) @(posedge reg_clk);
+    endtask
+
+    function automatic real clock_period();
+        return real'(half_low_ps + half_high_ps) / 1000.0;
+    endfunction
+
+    function automatic logic [31:0] sweep_flow();
+        next_sweep_flow++;
+        return make_flow(24'he00000 + 24'(next_sweep_flow), 8'(next_sweep_flow * 7));
+    endfunction
+
+    // reg_rst_n low across the rising edge of reg_clk at clear_edge, and released before the next
+    task automatic register_reset_at(realtime clear_edge);
+        #(clear_edge - 2.0 - $realtime);
+        if (model.config_enable && model.need_load) begin
+            load_base = enabled_base;
+            load_pending = 1'b1;
+        end
+        reg_rst_n = 1'b0;
+        #10.0;
+        reg_rst_n = 1'b1;
+    endtask
+
+    task automatic enable_base(logic [63:0] base);
+        load_pending = 1'b0;
+        reg_write_checked(CONTROL, 32'd0);
+        reg_write_checked(BASE_LO, base[31:0]);
+        reg_write_checked(BASE_HI, base[63:32]);
+        enabled_base = base;
+        reg_write_checked(CONTROL, 32'd1);
+        wait_lookup_ready();
+    endtask
+
+    // time from the next clk edge to the edge after which lookup_ready is high, at most 100 edges
+    task automatic time_to_ready(output realtime ready_offset);
+        int edges;
+        edges = 0;
+        do begin
+            @(posedge clk);
+            edges++;
+            @(negedge clk);
+        end while (!lookup_ready && edges < 100);
+        ready_offset = real'(edges - 1) * clock_period();
     endtask
 
     task automatic enable_core(logic [63:0] base);
@@ -1224,6 +1320,187 @@ module emmet_fcc_tb;
         end
         if (release_to_ready.size() > 0)
             $display("FIGURE reset_to_ready_cycles %0d", release_to_ready[0]);
+        reads_across_short_resets();
+    endtask
+
+    // An enable that waits for idle: a miss is held in memory while CONTROL is written 0 and then 1,
+    // and its response is released 40 cycles ahead. With reset set, reg_rst_n clears the registers
+    // at the reg_clk edge at offset from the release edge.
+    task automatic idle_load_trial(logic [63:0] base, bit reset, realtime offset, output realtime ready_offset);
+        realtime release_edge;
+        longint reads_before;
+
+        enable_base(base);
+        wait_quiet();
+        memory.hold = 1'b1;
+        reads_before = reads_total;
+        offer(sweep_flow());
+        for (int i = 0; i < 200 && reads_total == reads_before; i++)
+            @(posedge clk);
+        reg_write_checked(CONTROL, 32'd0);
+        reg_write_checked(CONTROL, 32'd1);
+        for (int i = 0; i < 4; i++)
+            offer(sweep_flow());
+
+        @(posedge clk);
+        release_edge = $realtime + 40.0 * clock_period();
+        if (reset)
+            reg_clk_wanted = release_edge + offset;
+        fork
+            begin
+                cycles(39);
+                @(negedge clk);
+                memory.hold = 1'b0;
+                time_to_ready(ready_offset);
+            end
+            begin
+                if (reset)
+                    register_reset_at(release_edge + offset);
+            end
+        join
+        wait_quiet(4000, 1'b0);
+    endtask
+
+    // The core leaves a reset alone with ENABLE at 1, rst_n rising 0.3 ns after the edge 40 cycles
+    // ahead. With reset set, reg_rst_n clears the registers at the reg_clk edge at offset from that edge.
+    task automatic core_release_trial(logic [63:0] base, bit reset, realtime offset, output realtime ready_offset);
+        realtime release_edge;
+
+        enable_base(base);
+        for (int i = 0; i < 4; i++)
+            offer(sweep_flow());
+        wait_quiet(4000, 1'b0);
+        @(posedge clk);
+        #0.3;
+        rst_n = 1'b0;
+        for (int i = 0; i < 4; i++)
+            offer(sweep_flow());
+
+        @(posedge clk);
+        release_edge = $realtime + 40.0 * clock_period();
+        if (reset)
+            reg_clk_wanted = release_edge + offset;
+        fork
+            begin
+                cycles(40);
+                #0.3;
+                rst_n = 1'b1;
+                time_to_ready(ready_offset);
+                ready_offset += clock_period();
+            end
+            begin
+                if (reset)
+                    register_reset_at(release_edge + offset);
+            end
+        join
+        wait_quiet(4000, 1'b0);
+    endtask
+
+    function automatic int error_total();
+        return bench_errors + model.error_count + protocol.error_count + memory.error_count;
+    endfunction
+
+    // A register reset as the core loads RECORD_BASE, after a re-enable that waited for idle and
+    // after a core reset. A first trial without the reset times lookup_ready, and the clearing edge
+    // of reg_clk then steps by 152 ps from six cycles before it to half a cycle after it, which
+    // covers the load. Every read must use the base that was enabled, never 0 or a mix of two.
+    task automatic register_reset_at_load();
+        localparam logic [63:0] BASE_C = 64'h0000_0bbc_def0_0000;
+        localparam logic [63:0] BASE_D = 64'h0000_04a3_1230_0000;
+        localparam int STEPS = 40;
+        realtime ready_offset;
+        realtime offset;
+        realtime unused;
+        longint checked_before;
+        int errors_before;
+
+        memory.latency_cycles = 20;
+        memory.arready_percent = 100;
+        source_enable = 1'b1;
+        base_check = 1'b1;
+        checked_before = reads_checked;
+
+        // a failed step leaves the model out of step with the core, so the run ends there
+        for (int trial = 0; trial < 2; trial++) begin
+            string after;
+            if (trial == 0) begin
+                after = "an enable that waited for idle";
+                idle_load_trial(BASE_C, 1'b0, 0.0, ready_offset);
+            end
+            else begin
+                after = "a core reset";
+                core_release_trial(BASE_C, 1'b0, 0.0, ready_offset);
+            end
+            for (int step = 0; step < STEPS; step++) begin
+                errors_before = error_total();
+                offset = ready_offset - 6.0 * clock_period() + 0.152 * step;
+                if (trial == 0)
+                    idle_load_trial(step % 2 == 0 ? BASE_D : BASE_C, 1'b1, offset, unused);
+                else
+                    core_release_trial(step % 2 == 0 ? BASE_D : BASE_C, 1'b1, offset, unused);
+                if (error_total() != errors_before) begin
+                    fail($sformatf("register reset edge %0.3f ns from the rise of lookup_ready after %s", offset - ready_offset, after));
+                    finish_test_now();
+                end
+            end
+        end
+
+        base_check = 1'b0;
+        $display("note: %0d reads checked against the enabled RECORD_BASE in the register reset sweeps", reads_checked - checked_before);
+        if (reads_checked - checked_before < 100)
+            fail($sformatf("only %0d reads in the register reset sweeps", reads_checked - checked_before));
+        enable_base(BASE_B);
+    endtask
+
+    // A read of a counter or STATUS raised at a reg_clk edge placed phase after a clk edge. The core's
+    // acknowledge reaches the bridge's first synchronizer stage three reg_clk edges later, and 1 ns after
+    // that edge rst_n falls for 15.5 ns with reg_req still high. The read returns a value from before
+    // the reset or one from after it.
+    task automatic read_across_short_reset(logic [7:0] address, realtime phase, logic [31:0] allowed[$]);
+        realtime rise;
+        logic [31:0] value;
+        bit done;
+
+        @(posedge clk);
+        rise = $realtime + 30.0 * clock_period() + phase;
+        reg_clk_wanted = rise;
+        #(rise - 1.0 - $realtime);
+        fork
+            reg_access(1'b0, address, 32'd0, value, done);
+            begin
+                repeat (4)
+                    @(posedge reg_clk);
+                #1.0;
+                rst_n = 1'b0;
+                #15.5;
+                rst_n = 1'b1;
+            end
+        join
+        if (!done)
+            fail($sformatf("read of %h across a short core reset did not complete", address));
+        else if (!(value inside {allowed}))
+            fail($sformatf("read of %h across a short core reset at phase %0.3f ns gave %h, expected one of %p", address, phase, value, allowed));
+        wait_lookup_ready();
+    endtask
+
+    task automatic reads_across_short_resets();
+        logic [31:0] count;
+        memory.latency_cycles = 20;
+        release_measure = 1'b0;
+        for (int step = 0; step < 10; step++) begin
+            for (int i = 0; i < 3; i++)
+                offer(sweep_flow());
+            wait_quiet();
+            count = 32'(model.expected_counter(LOOKUPS));
+            read_across_short_reset(LOOKUPS, 0.05 + 0.1 * step, '{count, 32'd0});
+            if (step % 2 == 0) begin
+                for (int i = 0; i < 3; i++)
+                    offer(sweep_flow());
+                wait_quiet();
+                read_across_short_reset(STATUS, 0.05 + 0.1 * step, '{32'h3, 32'h2});
+            end
+        end
+        check_counters("after the short core resets");
     endtask
 
     // register reset alone, in mid-traffic and during register accesses
@@ -1319,6 +1596,8 @@ module emmet_fcc_tb;
         if (model.core_base != BASE_B)
             fail("the core did not take the new RECORD_BASE at enable");
         check_counters("reg reset");
+        register_reset_at_load();
+        check_counters("after the register reset sweeps");
     endtask
 
     // registers, counters and RECORD_BASE changes
