@@ -135,10 +135,13 @@ Second set of cases
        returned and installed.
      - serious
      - The core copies RECORD_BASE into ``clk`` registers in its load state,
-       entered only when ENABLE is set and the core is idle. Addresses are
-       formed from the copy, and base writes are ignored while ENABLE is 1.
+       entered only when ENABLE is set and the core is idle, from a copy
+       that the bridge takes when ENABLE is set and a register reset does
+       not clear. Addresses are formed from the core's copy, and base writes
+       are ignored while ENABLE is 1.
      - ``test=registers`` (base change with fetches pending),
-       ``test=reg_reset``
+       ``test=reg_reset`` (a register reset swept across the load, after a
+       re-enable and after a core reset)
    * - 14
      - A fill could install a stale record just after the invalidate that
        should have cancelled it, if the cancel took effect two edges after
