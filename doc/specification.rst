@@ -643,7 +643,13 @@ centre of its flops, as the builder leaves some in the gated branches, is
 moved to that centre. A register that the builder hangs on a net feeding
 leaf buffers, more than 15 um from that net's driver, gets a BUFx4f of its
 own beside it, so that it sits one buffer down like its neighbours and its
-pin does not end a trunk's long wire.
+pin does not end a trunk's long wire. The tree stage then times the clock
+wires on M5 with the extraction's ratios (1.30 for resistance, 1.22 for
+capacitance). A leaf buffer more than 50 um from the buffer that feeds it,
+whose registers arrive more than 20 ps after the registers' mean at SS, is
+fed from that buffer's input net, one level up, where that brings its
+registers nearer the mean and the port registers' worst offset does not
+grow.
 
 Every clock gate is an ICGx5, since each gate drives the root of its
 own branch, up to 120 um long (the record register's gate serves both

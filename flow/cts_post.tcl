@@ -310,6 +310,120 @@ while { 1 } {
 }
 utl::info FLW 89 "[llength $moved] delay buffers moved down to $pads early branches: $moved"
 
+# The builder's buffers can hang leaf buffers far from themselves: under
+# the fill register's gate, clkbuf_3_5__f_fill.fill_clock at (56, 80) fed
+# four leaves 80 um east, whose 31 port registers came 50 ps after the
+# registers' mean at SS with the clock wires scaled to the extraction,
+# against the 45.5 ps that the port budget allows (+58.1 ps extracted on run
+# route_19). The tree stage's own wire model read them at +34 ps. So this
+# step times the clock wires on M5 scaled by the M5 ratios of
+# GRT_SLEW_RC_RATIOS. A leaf buffer over 50 um from its driver, whose
+# registers arrive over 20 ps after the mean, is fed from its driver's input
+# net instead, one buffer up, and keeps that feed only if its registers then
+# arrive nearer the mean. The step is undone if the port registers' worst
+# offset from the mean grows. A leaf never moves above its clock gate.
+proc clock_wire_model { scaled } {
+  set platform_rc $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  if { $scaled } {
+    set rc_file [open $platform_rc]
+    set found 0
+    foreach line [split [read $rc_file] \n] {
+      if { [regexp {^\s*set_layer_rc\s+-layer\s+M5\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line \
+              -> resistance capacitance] } {
+        set found 1
+      }
+    }
+    close $rc_file
+    set ratios {}
+    foreach {layer resistance_ratio capacitance_ratio} $::env(GRT_SLEW_RC_RATIOS) {
+      dict set ratios $layer [list $resistance_ratio $capacitance_ratio]
+    }
+    if { !$found || ![dict exists $ratios M5] } {
+      utl::error FLW 159 "no M5 values in $platform_rc or GRT_SLEW_RC_RATIOS"
+    }
+    lassign [dict get $ratios M5] resistance_ratio capacitance_ratio
+    set_wire_rc -clock -resistance [expr { $resistance * $resistance_ratio }] \
+      -capacitance [expr { $capacitance * $capacitance_ratio }]
+  }
+  estimate_parasitics -placement
+}
+
+proc clock_port_worst { port_registers } {
+  set worst 0.0
+  dict for {iterm offset} $::clock_offsets {
+    if { [dict exists $port_registers [dict get $::clock_names $iterm]] } {
+      set worst [expr { max($worst, abs([dict get $offset slow])) }]
+    }
+  }
+  return $worst
+}
+
+set port_registers [clock_port_registers]
+set hop_reach [expr { 50 * [$block getDbUnitsPerMicron] }]
+set hop_late 20.0
+clock_wire_model 1
+clock_measure clk
+set port_before [clock_port_worst $port_registers]
+set hops {}
+dict for {net leaf} $::clock_leaves {
+  lassign $leaf offset place gate
+  set late [dict get $offset slow]
+  set buffer [clock_driver $net]
+  if { $late <= $hop_late || ![string match BUF* [[$buffer getMaster] getName]] } {
+    continue
+  }
+  set input [$buffer findITerm A]
+  set feed [$input getNet]
+  set driver [clock_driver $feed]
+  if { $driver == {} || ![string match BUF* [[$driver getMaster] getName]] } {
+    continue
+  }
+  lassign [$buffer getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  if { abs($x - $driver_x) + abs($y - $driver_y) <= $hop_reach } {
+    continue
+  }
+  $input disconnect
+  $input connect [[$driver findITerm A] getNet]
+  lappend hops [list $net $input $feed $late]
+}
+set kept {}
+set port_after $port_before
+if { $hops != {} } {
+  estimate_parasitics -placement
+  clock_measure clk
+  set restored 0
+  foreach hop $hops {
+    lassign $hop net input feed late
+    set now [dict get [lindex [dict get $::clock_leaves $net] 0] slow]
+    if { abs($now) < $late } {
+      lappend kept [format "%s (%.1f to %.1f ps)" [[$input getInst] getName] $late $now]
+    } else {
+      $input disconnect
+      $input connect $feed
+      incr restored
+    }
+  }
+  if { $restored > 0 } {
+    estimate_parasitics -placement
+    clock_measure clk
+  }
+  set port_after [clock_port_worst $port_registers]
+  if { $port_after > $port_before } {
+    foreach hop $hops {
+      lassign $hop net input feed late
+      $input disconnect
+      $input connect $feed
+    }
+    set kept {}
+    set port_after $port_before
+  }
+}
+clock_wire_model 0
+utl::info FLW 158 [format "%d far leaf buffers of clk fed one buffer up, port registers within %.1f ps of the mean (%.1f before) on scaled wires: %s" \
+  [llength $kept] $port_after $port_before [join $kept {, }]]
+
 # Each fakeram clock pin gets a leaf buffer of its own beside the pin, fed
 # from the net that feeds the free leaf nearby whose registers arrive nearest
 # the mean. The macro then sits on the register tree at the leaf level, and
