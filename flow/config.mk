@@ -80,6 +80,10 @@ export PLACE_DENSITY = 0.78
 # buffers, and the detailed router's markers gathered there (run west_1).
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_density.tcl
 export WEST_PART_DENSITY = 80
+# The rows at the inner corner, which every route to data channel 2 passes,
+# are held to 30% within 12 um of it in global placement (run route_20).
+export CORNER_DENSITY = 30
+export CORNER_REACH = 12
 # The notch strip's share for global placement, in percent (0 for none,
 # flow/place_density.tcl, run strip_3).
 export NOTCH_STRIP_DENSITY ?= 0

@@ -35,6 +35,22 @@ set ::west_part_blockage [create_blockage -region [list $x0 $y0 $x1 $y1] \
 utl::info FLW 151 [format "west part: %.2f %.2f %.2f %.2f um at most %s%% full for global placement" \
   $x0 $y0 $x1 $y1 $::env(WEST_PART_DENSITY)]
 
+# inner corner
+# Every route from the upper leg to data channel 2 turns east at the inner
+# corner, over the top of the data macro below it, where only M5 to M7 are
+# free. In run route_20 the global route kept 12 of horizontal overflow in
+# the gcell at the corner itself after 50 extra iterations, and 42 in the
+# squares beside it after its repair. A partial blockage of
+# CORNER_DENSITY percent over the rows within CORNER_REACH um of the corner
+# leaves that corner's tracks to the routes through it.
+lassign [outline_core] core_xmin core_ymin core_xmax core_ymax corner_x corner_y
+set corner_reach $::env(CORNER_REACH)
+set ::corner_blockage [create_blockage \
+  -region [list [expr { $corner_x - $corner_reach }] $corner_y $corner_x [expr { $corner_y + $corner_reach }]] \
+  -max_density $::env(CORNER_DENSITY)]
+utl::info FLW 160 [format "inner corner: %.2f %.2f %.2f %.2f um at most %s%% full for global placement" \
+  [expr { $corner_x - $corner_reach }] $corner_y $corner_x [expr { $corner_y + $corner_reach }] $::env(CORNER_DENSITY)]
+
 # notch strip
 # The notch revision moves its edge west over the strip, and every cell
 # that global placement leaves there has to move into a free gap of the
