@@ -703,6 +703,28 @@ did not reach.
      - 0
      - 7,321
      - 47,756
+   * - :doc:`route_20`
+     - global route (full run at 8dc4003, mended register crossings): ended
+       congested at the inner corner, 209 of overflow after two rounds of
+       50 extra iterations; stopped in hold mending
+     - -2.4
+     - -0.874
+     - `-`
+     - 209
+     - `-`
+     - `-`
+     - 48,444
+   * - :doc:`route_21`
+     - global route (full run at b2e1976, far leaves fed one buffer up):
+       route_20's placement, ended congested at the same corner; stopped
+       in its repair
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
 
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_9's base: legalized and checked, repair stopped), :doc:`notch_2`
@@ -714,6 +736,11 @@ the instances moved; stopped in its global route), and :doc:`notch_5`
 (route_18's base, placed again with their neighbours, M5 to M7 released,
 the clock trunk kept: 52 gcells over capacity after 50 extra iterations
 at 85.1% moved; stopped in its global route).
+
+:doc:`clock_7` fed the far, late leaf buffers one buffer up on route_20's
+placement, judged on the scaled wires: the port registers came from -22.8
+to +50.0 ps off the mean to -23.2 to +28.3 ps, and the step went into the
+flow (FLW-0158).
 
 :doc:`clock_6` built the tree on clock wires scaled to the extraction, on
 route_19's placement: the fill register's branch stayed as late (+48.3 ps
