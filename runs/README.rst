@@ -725,6 +725,16 @@ did not reach.
      - `-`
      - `-`
      - `-`
+   * - :doc:`route_22`
+     - global route (full run at c3d7231, inner corner's rows at 30%):
+       no overflow after 42 extra iterations
+     - `-`
+     - `-`
+     - `-`
+     - 0
+     - `-`
+     - `-`
+     - `-`
 
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_9's base: legalized and checked, repair stopped), :doc:`notch_2`
