@@ -727,7 +727,8 @@ did not reach.
      - `-`
    * - :doc:`route_22`
      - global route (full run at c3d7231, inner corner's rows at 30%):
-       no overflow after 42 extra iterations
+       no overflow after 42 extra iterations, but the route after the
+       slew repair ended congested at the same corner (49 of overflow)
      - `-`
      - `-`
      - `-`
