@@ -84,6 +84,9 @@ export WEST_PART_DENSITY = 80
 # are held to 30% within 12 um of it in global placement (run route_20).
 export CORNER_DENSITY = 30
 export CORNER_REACH = 12
+# The data row east of the inner corner is held to EAST_CHANNEL_DENSITY
+# percent in global placement (flow/place_density.tcl).
+export EAST_CHANNEL_DENSITY = 25
 # The notch strip's share for global placement, in percent (0 for none,
 # flow/place_density.tcl, run strip_3).
 export NOTCH_STRIP_DENSITY ?= 0

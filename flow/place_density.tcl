@@ -44,12 +44,45 @@ utl::info FLW 151 [format "west part: %.2f %.2f %.2f %.2f um at most %s%% full f
 # CORNER_DENSITY percent over the rows within CORNER_REACH um of the corner
 # leaves that corner's tracks to the routes through it.
 lassign [outline_core] core_xmin core_ymin core_xmax core_ymax corner_x corner_y
-set corner_reach $::env(CORNER_REACH)
-set ::corner_blockage [create_blockage \
-  -region [list [expr { $corner_x - $corner_reach }] $corner_y $corner_x [expr { $corner_y + $corner_reach }]] \
-  -max_density $::env(CORNER_DENSITY)]
-utl::info FLW 160 [format "inner corner: %.2f %.2f %.2f %.2f um at most %s%% full for global placement" \
-  [expr { $corner_x - $corner_reach }] $corner_y $corner_x [expr { $corner_y + $corner_reach }] $::env(CORNER_DENSITY)]
+if { $::env(CORNER_DENSITY) > 0 } {
+  set corner_reach $::env(CORNER_REACH)
+  set ::corner_blockage [create_blockage \
+    -region [list [expr { $corner_x - $corner_reach }] $corner_y $corner_x [expr { $corner_y + $corner_reach }]] \
+    -max_density $::env(CORNER_DENSITY)]
+  utl::info FLW 160 [format "inner corner: %.2f %.2f %.2f %.2f um at most %s%% full for global placement" \
+    [expr { $corner_x - $corner_reach }] $corner_y $corner_x [expr { $corner_y + $corner_reach }] $::env(CORNER_DENSITY)]
+}
+
+# channels east of the inner corner
+# Rows of the data channels east of the inner corner reach the upper leg
+# only through that corner, over the data macro below it (M5 to M7). In the
+# placements of runs route_20 and route_22 the upper leg's east part ran
+# full, and the line state's flops and gates, fill records and placement
+# buffers that did not fit there went to the top of data channel 2, where
+# each talks to the upper leg: their nets made the corner's overflow. A
+# partial blockage of EAST_CHANNEL_DENSITY percent over the data row east
+# of the corner leaves room for the way select and the register units
+# that belong there, and sends the rest west. Unset or 0 leaves the
+# channels free to the placer.
+set east_density [expr { [info exists ::env(EAST_CHANNEL_DENSITY)] && $::env(EAST_CHANNEL_DENSITY) != "" ? $::env(EAST_CHANNEL_DENSITY) : 0 }]
+if { $east_density > 0 } {
+  set data_ymin {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "fakeram_256x128" && [string match *data* [$inst getName]] } {
+      set y [outline_microns [[$inst getBBox] yMin]]
+      if { $data_ymin == {} || $y < $data_ymin } {
+        set data_ymin $y
+      }
+    }
+  }
+  if { $data_ymin == {} } {
+    utl::error FLW 161 "channels east of the inner corner: no data macro found"
+  }
+  set ::east_channel_blockage [create_blockage -region [list $corner_x $data_ymin $core_xmax $corner_y] \
+    -max_density $east_density]
+  utl::info FLW 162 [format "channels east of the inner corner: %.2f %.2f %.2f %.2f um at most %s%% full for global placement" \
+    $corner_x $data_ymin $core_xmax $corner_y $east_density]
+}
 
 # notch strip
 # The notch revision moves its edge west over the strip, and every cell
