@@ -126,6 +126,22 @@ buffers of the miss table's gated clocks filled its rows to 95% or more in
 the detailed router's markers gathered. With the limit one such bin was
 left after the global route (run ``west_1``).
 
+Two more partial blockages hold for global placement only. The rows within
+12 um west and north of the inner corner are held to 30% of their sites
+(``CORNER_DENSITY``, ``CORNER_REACH``), and the data row east of the inner
+corner, from x 108.16 um to the east core edge and from the data macros'
+south edge to the corner, to 25% (``EAST_CHANNEL_DENSITY``). The data
+channels east of the corner reach the upper leg only through the corner,
+over the data macro below it, where only M5 to M7 are free. Without the
+second limit the upper leg's east part ran full, and the line state's
+flops and gates, fill records and placement buffers that did not fit there
+went to the top of data channel 2, each with a load or driver in the upper
+leg: a one-iteration global route of that placement overflowed by 1,042,
+most of it within 40 um of the corner, and the full runs ended their global
+routes congested there (runs ``route_20``, ``route_22``). With it, the
+channels east of the corner hold the way select's registers, gates and
+buffers (85 um2), and the same probe overflowed by 18 (run ``place_23``).
+
 Macros
 ======
 
