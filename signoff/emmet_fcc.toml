@@ -52,7 +52,7 @@ output_pct = [0, 50]
 # synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["bridge.enable*", "bridge.request_toggle*", "control.acknowledge_toggle*"]
+from = ["bridge.enable", "bridge.request_toggle*", "control.acknowledge_toggle*"]
 reason = "ENABLE and the request and acknowledge toggles each pass a two-stage sync_cell"
 
 # qualified data

@@ -74,14 +74,14 @@ output_pct = [0, 50]
 # synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["bridge.enable*", "bridge.request_toggle*", "control.acknowledge_toggle*"]
+from = ["bridge.enable", "bridge.request_toggle*", "control.acknowledge_toggle*"]
 reason = "ENABLE and the request and acknowledge toggles each pass a two-stage sync_cell"
 
 # qualified data
 [[crossing]]
 scheme = "qualified"
-from = ["bridge.record_base_low*", "bridge.record_base_high*"]
-reason = "RECORD_BASE changes only while ENABLE is 0 and is copied in the load state, which follows from the synchronized ENABLE"
+from = ["bridge.enabled_base*"]
+reason = "The copy of RECORD_BASE is taken on the reg_clk edge that sets ENABLE and takes no reset, so it changes only when ENABLE is set again, at least two reg_clk cycles after ENABLE falls. The core copies it in the load state, one edge after it sees ENABLE set through its synchronizer."
 
 [[crossing]]
 scheme = "qualified"
@@ -91,7 +91,7 @@ reason = "the address is held from before the request toggle rises until the ack
 [[crossing]]
 scheme = "qualified"
 from = ["control.read_data*"]
-reason = "read data is held from before the acknowledge toggle rises until the next request, and is loaded on the synchronized acknowledge"
+reason = "Read data is loaded once a request, on the edge that raises the acknowledge toggle, and not again until the request falls, even after a core reset. The bridge loads it on the synchronized acknowledge and lowers the request on that edge."
 
 # resets
 [[crossing]]
