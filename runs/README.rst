@@ -736,6 +736,28 @@ did not reach.
      - `-`
      - `-`
      - `-`
+   * - :doc:`place_23`
+     - placement of route_22's netlist with the data row east of the inner
+       corner at 25%: a one-iteration global route overflowed by 18 (route_22's
+       placement 1,042)
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+   * - :doc:`route_23`
+     - sign-off (full run at 14e12de, east channels at 25%): first routed
+       layout of the mended RTL; crossings failed on the configuration's
+       pattern, five slew pins on one net, one clock pin at 61.5 ps
+     - +10.5
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 7,281
+     - 47,915
 
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_9's base: legalized and checked, repair stopped), :doc:`notch_2`
