@@ -749,8 +749,9 @@ did not reach.
      - `-`
    * - :doc:`route_23`
      - sign-off (full run at 14e12de, east channels at 25%): first routed
-       layout of the mended RTL; crossings failed on the configuration's
-       pattern, five slew pins on one net, one clock pin at 61.5 ps
+       layout of the mended RTL; SIGNOFF OPEN at 6bd257e (crossings
+       pattern mended): five slew pins on one net, one clock pin at
+       61.5 ps, the die area goal
      - +10.5
      - 0
      - +5.9
@@ -758,6 +759,17 @@ did not reach.
      - 0
      - 7,281
      - 47,915
+   * - :doc:`eco_7`
+     - route_23's routed database, a resize of the one driver left over
+       its slew limit with its nets routed again: 31 router violations
+       left in the south edge's strip; not in the flow
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - 31
+     - `-`
+     - `-`
 
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_9's base: legalized and checked, repair stopped), :doc:`notch_2`

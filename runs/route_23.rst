@@ -99,3 +99,26 @@ free the machine for the slew pins' ECO. The sign-off above ran before the
 configuration's crossing pattern was mended; the run's record in
 ``runs/signoff.csv`` comes from ``signoff run --record`` on this database
 at the commit that mended it (section below).
+
+Sign-off at 6bd257e
+===================
+
+``make signoff JOBS=8 SIGNOFF_ARGS=--record`` again in the same build
+folder at commit 6bd257e, whose flow files are those of 14e12de (every
+stage stamp found its inputs unchanged), with the crossing pattern mended
+and the open items in ``signoff/pending``. ``runs/signoff.csv`` is this
+run's record. The notch revision's build was stopped in its placement.
+
+::
+
+  PASS  crossings    7 of 7 items passed, 124 s
+  OPEN  electrical   11 of 13 items passed, 254 s
+  OPEN  clocks       14 of 16 items passed, 1103 s
+  SIGNOFF OPEN emmet_fcc (not signed off): 25 passed; open: clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The crossings check took the enabled base copy's 59 crossings as
+qualified data, the read data's 32 and the request address's 8 likewise,
+and ENABLE's 3 as synchronizers. Slack, electrical and clock figures are
+those of the table above (same database). IR drop 0.75% on VDD and 0.90%
+on VSS, power 119.3 mW on the workload test at TT (estimates), mutants 29
+of 30 and controls 20 of 20, coverage 100% of 481 lines and 173 branches.
