@@ -770,6 +770,17 @@ did not reach.
      - 31
      - `-`
      - `-`
+   * - :doc:`eco_8`
+     - route_23's routed database, a buffer beside the same driver taking
+       its loads: moved 34.1 um by legalization, 20 router violations left;
+       not in the flow
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - 20
+     - `-`
+     - `-`
 
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_9's base: legalized and checked, repair stopped), :doc:`notch_2`

@@ -30,9 +30,8 @@ net (16 loads), both routed again, and a neighbouring scan enable net.
 That strip holds the control and bridge registers at their pins, and
 rerouting whole nets of many loads through it did not close.
 
-The resize round stays out of the flow. A buffer beside the driver that
-takes the failing net's loads would route again only that net and the
-buffer's, and leave the driver's scan enable and clock nets their wires;
-setup through the net had 124.6 ps of slack at the slow corner, and hold
-121.1 ps, on route_23's final database (OpenSTA with the flow's
-extraction), so a buffer's delay would cost no endpoint.
+The resize round stays out of the flow, and run :doc:`eco_8` tried a
+buffer beside the driver instead, which routes again only the failing net
+and the buffer's. Setup through the net had 124.6 ps of slack at the slow
+corner, and hold 121.1 ps, on route_23's final database (OpenSTA with the
+flow's extraction), so a buffer's delay costs no endpoint.
