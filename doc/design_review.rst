@@ -141,7 +141,9 @@ Second set of cases
        are ignored while ENABLE is 1.
      - ``test=registers`` (base change with fetches pending),
        ``test=reg_reset`` (a register reset swept across the load, after a
-       re-enable and after a core reset)
+       re-enable and after a core reset), both also on the final netlist
+       of run route_23 (``gatesim``); the crossings check's qualified entry
+       for ``bridge.enabled_base`` (59 crossings, route_23)
    * - 14
      - A fill could install a stale record just after the invalidate that
        should have cancelled it, if the cancel took effect two edges after
