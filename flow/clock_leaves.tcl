@@ -166,3 +166,79 @@ proc clock_best_leaf { x y gate reach limit { skip {} } } {
   }
   return $best
 }
+
+# A free place for a cell near a point, in dbu: the nearest point of a
+# row, at least a micron from the row's ends. The rows stop at the macros'
+# halos, so the point itself where a row holds it.
+proc clock_free_place { x y } {
+  set block [ord::get_db_block]
+  set inset [$block getDbUnitsPerMicron]
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [expr { [$box xMin] + $inset }]
+    set x1 [expr { [$box xMax] - $inset }]
+    if { $x1 < $x0 } {
+      continue
+    }
+    set px [expr { min(max($x, $x0), $x1) }]
+    set py [expr { min(max($y, [$box yMin]), [$box yMax]) }]
+    set distance [expr { abs($px - $x) + abs($py - $y) }]
+    if { $best == {} || $distance < [lindex $best 2] } {
+      set best [list $px $py $distance]
+    }
+  }
+  return [lrange $best 0 1]
+}
+
+# Buffers of a tree under a net, the deepest first.
+proc clock_buffers_bottom_up { net } {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if { ![regexp {^(BUF|ICG)} $name] } {
+      continue
+    }
+    set output [$inst findITerm [expr { [string match ICG* $name] ? "GCLK" : "Y" }]]
+    if { [$output getNet] != "NULL" } {
+      lappend buffers {*}[clock_buffers_bottom_up [$output getNet]]
+    }
+    if { [string match BUF* $name] } {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
+# Clock wires on M5 at the platform's values, or scaled by the M5 ratios of
+# GRT_SLEW_RC_RATIOS (1), and placement parasitics estimated again.
+proc clock_wire_model { scaled } {
+  set platform_rc $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  if { $scaled } {
+    set rc_file [open $platform_rc]
+    set found 0
+    foreach line [split [read $rc_file] \n] {
+      if { [regexp {^\s*set_layer_rc\s+-layer\s+M5\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line \
+              -> resistance capacitance] } {
+        set found 1
+      }
+    }
+    close $rc_file
+    set ratios {}
+    foreach {layer resistance_ratio capacitance_ratio} $::env(GRT_SLEW_RC_RATIOS) {
+      dict set ratios $layer [list $resistance_ratio $capacitance_ratio]
+    }
+    if { !$found || ![dict exists $ratios M5] } {
+      utl::error FLW 159 "no M5 values in $platform_rc or GRT_SLEW_RC_RATIOS"
+    }
+    lassign [dict get $ratios M5] resistance_ratio capacitance_ratio
+    set_wire_rc -clock -resistance [expr { $resistance * $resistance_ratio }] \
+      -capacitance [expr { $capacitance * $capacitance_ratio }]
+  }
+  estimate_parasitics -placement
+}

@@ -87,6 +87,9 @@ export CORNER_REACH = 12
 # The data row east of the inner corner is held to EAST_CHANNEL_DENSITY
 # percent in global placement (flow/place_density.tcl).
 export EAST_CHANNEL_DENSITY = 25
+# The strip along the south edge below the data row is held to
+# SOUTH_STRIP_DENSITY percent in global placement (flow/place_density.tcl).
+export SOUTH_STRIP_DENSITY = 50
 # The notch strip's share for global placement, in percent (0 for none,
 # flow/place_density.tcl, run strip_3).
 export NOTCH_STRIP_DENSITY ?= 0
@@ -114,6 +117,15 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 # the delay buffers that only make registers late (17 of 35, run clock_3),
 # and first sets every buffer and gate of the tree of clk to SLVT (run
 # clock_5), so the macros' buffers are SLVT too.
+# The builder's branch points are not kept off the macros
+# (-no_obstruction_aware): kept off, a point that fell on the data row went
+# to the row's edge, and under the record register's gate a branch of 22
+# registers at y 58 to 125 um was driven from y 2 um (run route_23). Points
+# on a macro go to the nearest free row when the tree is legalized, and
+# flow/cts_post.tcl moves a branch buffer far from its loads to them. On
+# route_23's placement the registers' spread at SS on clock wires scaled to
+# the extraction fell from 113 to 96 ps, and the tree's hold repair put in
+# 1,458 buffers against 2,723.
 # The builder's own non-default rule is left off, since repair_timing can
 # stop with ODB-0445 on it, and flow/cts_post.tcl puts one on the trunk
 # after repair.
@@ -123,7 +135,7 @@ export CTS_MACRO_LEAF_BUFFER = BUFx12f_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
 	-sink_clustering_buffer BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
 	-buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
-	-distance_between_buffers 60 -balance_levels -repair_clock_nets -apply_ndr none
+	-distance_between_buffers 60 -balance_levels -repair_clock_nets -apply_ndr none -no_obstruction_aware
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_PATH = $(SDC_FILE)

@@ -87,6 +87,14 @@ utl::info FLW 98 "$centred leaf buffers of clk moved to the centre of their flop
 # neighbours.
 set sink_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 set sink_reach [expr { 15 * [$block getDbUnitsPerMicron] }]
+# The same holds for a register far from the buffer of its leaf net: the
+# builder's clusters left table_entries.lookup_match[7] 73 um from its
+# leaf's BUFx24, whose six other registers lay within 9 um of it, and its
+# clock pin came to 61.5 ps of slew at TT against 60 ps (run route_23). A
+# register over 55 um from its leaf buffer gets a buffer of its own beside
+# it, fed from the net that feeds the leaf buffer.
+set leaf_sink_reach [expr { 55 * [$block getDbUnitsPerMicron] }]
+set leaf_sinks 0
 set sink_buffers 0
 foreach inst [clock_tree_cells [[$block findBTerm clk] getNet]] {
   if { ![string match BUF* [[$inst getMaster] getName]] } {
@@ -113,8 +121,19 @@ foreach inst [clock_tree_cells [[$block findBTerm clk] getNet]] {
       }
     }
   }
+  set feed $output
   if { $branches == 0 } {
-    continue
+    # a leaf net: only its registers beyond leaf_sink_reach, fed from the
+    # leaf buffer's own input net, so that they stay at the leaf's depth
+    set feed [[$inst findITerm A] getNet]
+    set far [lmap sink $far {
+      lassign $sink iterm x y
+      expr { abs($x - $inst_x) + abs($y - $inst_y) > $leaf_sink_reach ? $sink : [continue] }
+    }]
+    if { $feed == "NULL" } {
+      continue
+    }
+    incr leaf_sinks [llength $far]
   }
   foreach sink $far {
     lassign $sink iterm x y
@@ -124,14 +143,14 @@ foreach inst [clock_tree_cells [[$block findBTerm clk] getNet]] {
     $net setSigType CLOCK
     $iterm disconnect
     $iterm connect $net
-    [$buffer findITerm A] connect $output
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $buffer setLocation [expr { int($x) }] [expr { int($y) }]
     $buffer setPlacementStatus PLACED
     incr sink_buffers
   }
 }
-utl::info FLW 99 "$sink_buffers registers on trunk nets of clk given a leaf buffer of their own"
+utl::info FLW 99 "$sink_buffers registers on trunk nets of clk or far from their leaf buffer given a leaf buffer of their own ($leaf_sinks of them on leaf nets)"
 if { $centred > 0 || $sink_buffers > 0 } {
   detailed_placement
 }
@@ -144,7 +163,122 @@ source [file dirname [info script]]/scan_enable.sdc
 estimate_parasitics -placement
 report_clock_skew -setup
 
+# The builder keeps its branch points off the macros, and where a point
+# falls on the data row it can land on the far side of a macro pair from
+# the branch's loads: under the record register's gate, the branch buffer
+# of 22 registers at y 58 to 125 um stood at y 2 um below data way 2, the
+# builder's repeater on its long wire stood at y 33 um, and those registers
+# came 110 ps after the gate's earliest ones at SS (run route_23). So each
+# branch buffer over 40 um from the centre of its loads' bounding box is
+# tried at the free place nearest that centre, the deepest first, so that a
+# moved branch counts at its new place for the buffer above it. A move is
+# kept if the latest register below the buffer then arrives at least 5 ps
+# earlier at the slow corner and none below it before the earliest register
+# of clk, timed on the clock wires scaled to the extraction (the tree
+# stage's plain wire model read route_23's spread at 84 ps where the scaled
+# one read 113 ps and the extraction 112 ps). A dummy load of the builder
+# on the buffer's output net moves with it.
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set branch_reach [expr { 40 * $units }]
+clock_wire_model 1
+proc clock_register_times { registers } {
+  set times {}
+  foreach iterm $registers {
+    set time [clock_rise_arrival $iterm]
+    if { $time != {} } {
+      lappend times $time
+    }
+  }
+  return $times
+}
+sta::worst_slack_cmd max
+set floor [tcl::mathfunc::min {*}[clock_register_times [clock_registers_below [[$block findBTerm clk] getNet]]]]
+set branch_moves {}
+set branch_tries 0
+foreach inst [clock_buffers_bottom_up [[$block findBTerm clk] getNet]] {
+  set output [[$inst findITerm Y] getNet]
+  if { $output == "NULL" } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set dummies {}
+  set branches 0
+  foreach iterm [$output getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set load [$iterm getInst]
+    set name [[$load getMaster] getName]
+    set load_output {}
+    foreach other [$load getITerms] {
+      if { [$other isOutputSignal] } {
+        set load_output $other
+      }
+    }
+    if { [regexp {^(BUF|INV|HB)} $name] && ($load_output == {} || [$load_output getNet] == "NULL") } {
+      lappend dummies $load
+      continue
+    }
+    if { [regexp {^(BUF|ICG)} $name] } {
+      incr branches
+    }
+    lassign [$load getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set registers [clock_registers_below $output]
+  if { $branches == 0 || $registers == {} } {
+    continue
+  }
+  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+  lassign [$inst getLocation] old_x old_y
+  if { abs($x - $old_x) + abs($y - $old_y) <= $branch_reach } {
+    continue
+  }
+  set place [clock_free_place $x $y]
+  if { $place == {} } {
+    utl::warn FLW 170 [format "no free place near (%.1f, %.1f) um for %s" \
+      [expr { $x / double($units) }] [expr { $y / double($units) }] [$inst getName]]
+    continue
+  }
+  set times [clock_register_times $registers]
+  if { $times == {} } {
+    continue
+  }
+  incr branch_tries
+  set before_late [tcl::mathfunc::max {*}$times]
+  set cells [concat [list $inst] $dummies]
+  set old_places [lmap cell $cells { $cell getLocation }]
+  lassign $place new_x new_y
+  foreach cell $cells {
+    $cell setLocation $new_x $new_y
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set times [clock_register_times $registers]
+  set after_late [tcl::mathfunc::max {*}$times]
+  set after_early [tcl::mathfunc::min {*}$times]
+  if { $after_late <= $before_late - 5.0 && $after_early >= $floor } {
+    lappend branch_moves [format "%s (%.0f, %.0f) to (%.0f, %.0f) um, latest %.1f to %.1f ps" [$inst getName] \
+      [expr { $old_x / double($units) }] [expr { $old_y / double($units) }] \
+      [expr { $new_x / double($units) }] [expr { $new_y / double($units) }] $before_late $after_late]
+  } else {
+    foreach cell $cells old $old_places {
+      $cell setLocation {*}$old
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+}
+utl::info FLW 169 "[llength $branch_moves] of $branch_tries branch buffers of clk far from their loads moved to them: [join $branch_moves {, }]"
+if { $branch_moves != {} } {
+  detailed_placement
+}
+clock_wire_model 0
+
 set reach [expr { 40 * [$block getDbUnitsPerMicron] }]
 
 # The builder pads every branch with delay buffers up to the branch that it
@@ -322,33 +456,6 @@ utl::info FLW 89 "[llength $moved] delay buffers moved down to $pads early branc
 # net instead, one buffer up, and keeps that feed only if its registers then
 # arrive nearer the mean. The step is undone if the port registers' worst
 # offset from the mean grows. A leaf never moves above its clock gate.
-proc clock_wire_model { scaled } {
-  set platform_rc $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -clock -layer M5
-  if { $scaled } {
-    set rc_file [open $platform_rc]
-    set found 0
-    foreach line [split [read $rc_file] \n] {
-      if { [regexp {^\s*set_layer_rc\s+-layer\s+M5\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line \
-              -> resistance capacitance] } {
-        set found 1
-      }
-    }
-    close $rc_file
-    set ratios {}
-    foreach {layer resistance_ratio capacitance_ratio} $::env(GRT_SLEW_RC_RATIOS) {
-      dict set ratios $layer [list $resistance_ratio $capacitance_ratio]
-    }
-    if { !$found || ![dict exists $ratios M5] } {
-      utl::error FLW 159 "no M5 values in $platform_rc or GRT_SLEW_RC_RATIOS"
-    }
-    lassign [dict get $ratios M5] resistance_ratio capacitance_ratio
-    set_wire_rc -clock -resistance [expr { $resistance * $resistance_ratio }] \
-      -capacitance [expr { $capacitance * $capacitance_ratio }]
-  }
-  estimate_parasitics -placement
-}
-
 proc clock_port_worst { port_registers } {
   set worst 0.0
   dict for {iterm offset} $::clock_offsets {

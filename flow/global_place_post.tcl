@@ -1,5 +1,5 @@
 # the density limits hold for global placement only
-foreach blockage {west_part_blockage corner_blockage east_channel_blockage notch_strip_blockage} {
+foreach blockage {west_part_blockage corner_blockage east_channel_blockage south_strip_blockage notch_strip_blockage} {
   if { [info exists ::$blockage] } {
     odb::dbBlockage_destroy [set ::$blockage]
   }

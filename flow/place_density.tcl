@@ -84,6 +84,43 @@ if { $east_density > 0 } {
     $corner_x $data_ymin $core_xmax $corner_y $east_density]
 }
 
+# strip along the south edge
+# The rows below the data macros reach the logic only along the strip
+# itself on M2 to M4, or up through M5 over the macros. In run route_23's
+# placement they were 67 to 79% full between x 40 and 140 um, and the tree
+# stage's buffers and hold buffers took them to 90 to 94%; legalization
+# then moved the loads of one scan flip-flop's output up to 28 um from it
+# (an SDFHx1, four loads), the detailed router took that net 158 um round,
+# and its far pins came to 352 ps of slew at SS against 320 ps. A partial
+# blockage of SOUTH_STRIP_DENSITY percent over the strip, from the west
+# edge of the data row to the core's east edge, leaves room for the later
+# stages' buffers and the strip's routes. Unset or 0 leaves the strip free
+# to the placer.
+set south_density [expr { [info exists ::env(SOUTH_STRIP_DENSITY)] && $::env(SOUTH_STRIP_DENSITY) != "" ? $::env(SOUTH_STRIP_DENSITY) : 0 }]
+if { $south_density > 0 } {
+  set data_xmin {}
+  set data_ymin {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "fakeram_256x128" && [string match *data* [$inst getName]] } {
+      set x [outline_microns [[$inst getBBox] xMin]]
+      set y [outline_microns [[$inst getBBox] yMin]]
+      if { $data_xmin == {} || $x < $data_xmin } {
+        set data_xmin $x
+      }
+      if { $data_ymin == {} || $y < $data_ymin } {
+        set data_ymin $y
+      }
+    }
+  }
+  if { $data_xmin == {} } {
+    utl::error FLW 163 "strip along the south edge: no data macro found"
+  }
+  set ::south_strip_blockage [create_blockage -region [list $data_xmin $core_ymin $core_xmax $data_ymin] \
+    -max_density $south_density]
+  utl::info FLW 164 [format "strip along the south edge: %.2f %.2f %.2f %.2f um at most %s%% full for global placement" \
+    $data_xmin $core_ymin $core_xmax $data_ymin $south_density]
+}
+
 # notch strip
 # The notch revision moves its edge west over the strip, and every cell
 # that global placement leaves there has to move into a free gap of the
