@@ -793,6 +793,14 @@ the instances moved; stopped in its global route), and :doc:`notch_5`
 the clock trunk kept: 52 gcells over capacity after 50 extra iterations
 at 85.1% moved; stopped in its global route).
 
+:doc:`clock_8` found route_23's latest registers on a branch of the
+record register's gate whose buffer the tree builder had kept off the data
+row, 120 um from its registers, and compared five trees on the scaled
+wires: with the builder's branch points free to fall on the macros, far
+branch buffers moved to their loads (FLW-0169) and the south strip at 50%,
+the latest register came from 466.6 to 425.7 ps and the spread from 113.3
+to 101.7 ps; that tree is route_24's.
+
 :doc:`clock_7` fed the far, late leaf buffers one buffer up on route_20's
 placement, judged on the scaled wires: the port registers came from -22.8
 to +50.0 ps off the mean to -23.2 to +28.3 ps, and the step went into the
