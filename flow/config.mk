@@ -216,8 +216,14 @@ export ECO_FLAVOURS = R L SL
 export ECO_SETUP_PASSES ?= 12
 export ECO_HOLD_PASSES ?= 4
 export ECO_SLEW_PASSES ?= 4
-# failing endpoints whose worst path a pass walks, in each path group
+# endpoints short of the margin whose worst path a pass walks, in each path
+# group
 export ECO_PATHS = 2000
+# slack (ps) that the setup passes at the slow corner and the hold passes
+# at every corner aim for: at 0 the stage left route_24 at +1.3 ps of setup
+# and +3.0 ps of hold, with faster flavours free on the worst setup path
+export ECO_SETUP_MARGIN = 15
+export ECO_HOLD_MARGIN = 8
 # the specification's bound on the fastest flavour's share of the cells
 export ECO_FASTEST_PERCENT = 32
 # hold slack (ps) that a cell keeps at every corner to be made faster, and

@@ -414,12 +414,24 @@ proc eco_swap { block swaps } {
   }
 }
 
-# A hold pass stands when it lowers the hold TNS over all corners and leaves
-# setup WNS and TNS at the slow corner as they were or better.
+# A hold pass stands when it lowers the hold TNS over all corners, or with
+# no failing endpoint before raises the worst hold WNS over the corners, and
+# leaves setup WNS and TNS at the slow corner as they were or better.
 proc eco_hold_better { before after slow } {
   set gain 0
+  set failing 0
+  set wns_before {}
+  set wns_after {}
   dict for {corner _} $before {
     set gain [expr { $gain + [eco_figure $after $corner hold_tns] - [eco_figure $before $corner hold_tns] }]
+    if { [eco_figure $before $corner hold_tns] != 0 } {
+      set failing 1
+    }
+    lappend wns_before [eco_figure $before $corner hold_wns]
+    lappend wns_after [eco_figure $after $corner hold_wns]
+  }
+  if { $gain == 0 && !$failing } {
+    set gain [expr { [tcl::mathfunc::min {*}$wns_after] - [tcl::mathfunc::min {*}$wns_before] }]
   }
   foreach name {setup_wns setup_tns} {
     if { [eco_figure $after $slow $name] < [eco_figure $before $slow $name] } {

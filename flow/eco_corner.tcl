@@ -38,13 +38,13 @@ proc eco_figures { } {
   return $figures
 }
 
-# The instances that drive a point of the worst path to each failing
-# endpoint, worst first. The paths' points are read before any slack is
+# The instances that drive a point of the worst path to each endpoint with
+# less slack than the margin (ps), worst first. The paths' points are read before any slack is
 # asked for: a new query of slacks leaves the paths' points dangling.
-proc eco_path_cells { min_max count } {
+proc eco_path_cells { min_max count { margin 0 } } {
   set iterms {}
   set ends [find_timing_paths -path_delay $min_max -group_path_count $count \
-              -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+              -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
   set captures {}
   foreach end $ends {
     foreach point [get_property $end points] {

@@ -38,8 +38,8 @@ set slow [lindex $::env(CORNERS) 0]
 set figures $before
 
 # setup at the slow corner
-# Each pass makes the cells on the worst path to every failing endpoint one
-# flavour faster, within the fastest flavour's share, and leaves out cells
+# Each pass makes the cells on the worst path to every endpoint with less
+# than ECO_SETUP_MARGIN of slack one flavour faster, within the fastest flavour's share, and leaves out cells
 # whose outputs keep less than ECO_SETUP_HOLD_ROOM of hold slack at a corner.
 # Cells that then fail hold go back and stay out of later passes. A pass
 # that does not lower the setup TNS is taken back and ends the round.
@@ -49,7 +49,7 @@ set fastest_flavour [lindex $::env(ECO_FLAVOURS) end]
 set refused {}
 for { set pass 1 } { $pass <= $::env(ECO_SETUP_PASSES) } { incr pass } {
   set swaps {}
-  foreach name [eco_ask $slow [list eco_path_cells max $::env(ECO_PATHS)]] {
+  foreach name [eco_ask $slow [list eco_path_cells max $::env(ECO_PATHS) $::env(ECO_SETUP_MARGIN)]] {
     set master [eco_next $block $masters $name 1]
     if { $master == "" || [dict exists $refused $name] } {
       continue
@@ -86,6 +86,10 @@ for { set pass 1 } { $pass <= $::env(ECO_SETUP_PASSES) } { incr pass } {
   set gain [format %.1f [expr { [eco_figure $now $slow setup_tns] - [eco_figure $figures $slow setup_tns] }]]
   utl::info FLW 147 "ECO setup pass $pass: [dict size $swaps] cells faster ($short short of hold\
     room, $failing taken back for hold), setup TNS gain $gain ps; [eco_figure_line $now]"
+  # with no failing endpoint before or after, a pass stands on a better WNS
+  if { $gain == 0 && [eco_figure $figures $slow setup_tns] == 0 } {
+    set gain [format %.1f [expr { [eco_figure $now $slow setup_wns] - [eco_figure $figures $slow setup_wns] }]]
+  }
   if { $gain <= 0 } {
     foreach corner $::env(CORNERS) {
       eco_ask $corner [list eco_session_swap [dict filter $undo script {name master} { dict exists $swaps $name }]]
@@ -100,8 +104,8 @@ for { set pass 1 } { $pass <= $::env(ECO_SETUP_PASSES) } { incr pass } {
 }
 
 # hold at every corner
-# Each pass makes the cells on the worst path to every hold-failing
-# endpoint one flavour slower where their outputs keep ECO_HOLD_SETUP_ROOM
+# Each pass makes the cells on the worst path to every endpoint with less
+# than ECO_HOLD_MARGIN of hold slack one flavour slower where their outputs keep ECO_HOLD_SETUP_ROOM
 # of setup slack at the slow corner. A pass must lower the hold TNS of the
 # corners without a worse setup WNS or TNS at the slow corner; otherwise
 # its cells that now fail setup are taken back and stay out of later
@@ -110,7 +114,7 @@ set refused {}
 for { set pass 1 } { $pass <= $::env(ECO_HOLD_PASSES) } { incr pass } {
   set swaps {}
   foreach corner $::env(CORNERS) {
-    foreach name [eco_ask $corner [list eco_path_cells min $::env(ECO_PATHS)]] {
+    foreach name [eco_ask $corner [list eco_path_cells min $::env(ECO_PATHS) $::env(ECO_HOLD_MARGIN)]] {
       set master [eco_next $block $masters $name -1]
       if { $master != "" && ![dict exists $refused $name] } {
         dict set swaps $name $master
