@@ -142,6 +142,19 @@ routes congested there (runs ``route_20``, ``route_22``). With it, the
 channels east of the corner hold the way select's registers, gates and
 buffers (85 um2), and the same probe overflowed by 18 (run ``place_23``).
 
+A fourth partial blockage holds the strip along the south edge below the
+data row, from the data row's west edge to the east core edge, to 50% of
+its sites (``SOUTH_STRIP_DENSITY``). Above the strip the macros take M1 to
+M4, so its cells reach each other only along the strip itself or up
+through M5. In run ``route_23`` its rows between x 40 and 140 um were 67
+to 79% full after placement and 90 to 94% after the tree stage, whose
+buffers and hold buffers legalization pushed along the rows; the loads of
+one scan flip-flop's output ended up to 28 um from it, the detailed router
+took that net 158 um round, and its far pins reached 352 ps of slew at SS.
+With the limit the same rows are 31 to 41% full after placement, and a
+one-iteration global route of the placement overflowed by 7 (commit
+46218ad, run ``route_24``).
+
 Macros
 ======
 
