@@ -113,9 +113,10 @@ Findings
      - none as stated
      - Budgets count from the mean clock arrival. Port registers are
        clocked within 5% of the period of that mean.
-     - sign-off clocks check; in run ``route_5`` 3 of 805 port registers
-       missed it (``invalidate.comparing``, 70.0 ps from the mean against
-       45.5 ps at SS), listed in ``signoff/pending``
+     - sign-off clocks check, which run ``route_24`` passes at every
+       corner (none of 804 port registers beyond 45.45 ps; worst 39.8 ps
+       at SS); runs ``route_5`` and ``route_19`` missed it (70.0 and
+       53.4 ps at SS)
 
 Second set of cases
 ===================
@@ -141,9 +142,10 @@ Second set of cases
        are ignored while ENABLE is 1.
      - ``test=registers`` (base change with fetches pending),
        ``test=reg_reset`` (a register reset swept across the load, after a
-       re-enable and after a core reset), both also on the final netlist
-       of run route_23 (``gatesim``); the crossings check's qualified entry
-       for ``bridge.enabled_base`` (59 crossings, route_23)
+       re-enable and after a core reset), both also on the final netlists
+       of runs route_23 and route_24 (``gatesim``); the crossings check's
+       qualified entry for ``bridge.enabled_base`` (59 crossings, route_23;
+       the check passes on route_24)
    * - 14
      - A fill could install a stale record just after the invalidate that
        should have cancelled it, if the cancel took effect two edges after

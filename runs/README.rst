@@ -781,6 +781,18 @@ did not reach.
      - 20
      - `-`
      - `-`
+   * - :doc:`route_24`
+     - sign-off (full run at 46218ad, south strip at 50%, branch buffers
+       moved to their loads; ECO again at 79a5b7f with margins): SIGNOFF
+       OPEN at 5b94bf8, only the die area goal open; clock targets met at
+       every corner; port skew 39.8 ps
+     - +12.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 7,415
+     - 49,628
 
 The ``notch`` revision's runs have records of their own: :doc:`notch_1`
 (route_9's base: legalized and checked, repair stopped), :doc:`notch_2`
